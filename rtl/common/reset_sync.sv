@@ -1,0 +1,28 @@
+// Reset synchronizer
+
+// The only flip-flops in the design with an asynchronous clear. Assertion is
+// asynchronous, release takes two clock edges. In test the output follows the
+// pin so that the tester controls every internal reset.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_rst_n = scan_mode ? rst_n : stage2;
+
+endmodule
