@@ -1,0 +1,21 @@
+# Team tools
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+# Synthesis of one level
+# The caller exports SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_NETLIST and,
+# where blocks stay out, SYNTH_BLACKBOXES.
+SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
+
+# One layout stage in batch
+# PNR_HOOKS holds the router's own settings, which stage scripts source.
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+export PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
+
+# Tool versions for the run records
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version
