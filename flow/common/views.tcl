@@ -1,0 +1,15 @@
+# Timing view of one corner
+
+# Read the constraints without driving cells
+# The top's own drivers then count, and no slow-corner cell is named in a
+# fast view.
+set ::sdc_no_drivers 1
+source $::env(FLOW_ROOT)/flow/common/open.tcl
+set corner $::env(VIEW_CORNER)
+
+# Annotate the extracted wires
+read_spef -corner $corner $results/$design.spef
+
+# Write the view
+write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_$corner.lib
+puts "views: wrote $results/${design}_$corner.lib"

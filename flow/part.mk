@@ -1,0 +1,101 @@
+# Partition flow
+
+PART := $(BUILD)/ssu_part
+PART_SDC := $(ROOT)/constraints/ssu_part_func.sdc
+PART_SHIFT_SDC := $(ROOT)/constraints/ssu_part_shift.sdc
+PART_RTL_ALL := $(wildcard rtl/common/*.sv rtl/memory/*.sv rtl/engine/*.sv rtl/part/*.sv)
+PART_RTL := rtl/common/ssu_pkg.sv \
+  $(filter-out rtl/common/ssu_pkg.sv,$(filter %_pkg.sv,$(PART_RTL_ALL))) \
+  $(filter-out %_pkg.sv,$(PART_RTL_ALL))
+PART_NETLIST ?= $(PART)/synth/ssu_part.v
+TECH_FILES := $(TECH_DIR)/asap7.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layer_rc.tcl
+COMMON_TCL := flow/common/open.tcl flow/common/report.tcl tools/pnr_hooks.tcl $(FLOW_SETTINGS) $(PART_SDC) $(TECH_FILES)
+PART_ENV := DESIGN=ssu_part LEVEL=part RESULTS=$(PART) SDC=$(PART_SDC) SHIFT_SDC=$(PART_SHIFT_SDC)
+
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-check part-record
+part-synth: $(PART)/synth/ssu_part.v
+part-floorplan: $(PART)/floorplan.odb
+part-place: $(PART)/place.odb $(PART)/place.png
+part-cts: $(PART)/cts.odb
+part-route: $(PART)/route.odb
+part-final: $(PART)/ssu_part.gds $(PART)/ssu_part.lef $(foreach corner,ss ff tt,$(PART)/ssu_part_$(corner).lib)
+
+# Synthesis
+$(PART)/stamps/synth.sum: $(PART_RTL) tools/synth.tcl $(FLOW_SETTINGS) $(PART_SDC) $(TECH_TCL) FORCE
+	$(stamp)
+
+$(PART)/synth/ssu_part.v: $(PART)/stamps/synth.sum
+	@mkdir -p $(PART)/synth
+	cd $(PART)/synth && SYNTH_TOP=ssu_part SYNTH_FILES="$(abspath $(PART_RTL))" SYNTH_SDC=$(PART_SDC) \
+	  SYNTH_NETLIST=$@ $(SYNTH_RUN) > synth.log 2>&1 || (tail -20 synth.log; exit 1)
+	cp $(PART_SDC) $(PART)/synth/ssu_part.sdc
+	@grep -E "FLOW-040|cells$$" $(PART)/synth/synth.log | head -3
+
+# Floorplan, macros, pins, grid and scan flops
+$(PART)/stamps/floorplan.sum: flow/part/floorplan.tcl flow/part/macros.tcl flow/part/pins.tcl \
+  flow/part/pdn.tcl flow/common/scan_swap.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(PART)/floorplan.odb: $(PART)/stamps/floorplan.sum $(PART_NETLIST)
+	cd $(PART) && $(PART_ENV) STAGE=floorplan NETLIST=$(abspath $(PART_NETLIST)) \
+	  $(PNR_RUN) $(ROOT)/flow/part/floorplan.tcl > floorplan.log 2>&1 || (tail -20 floorplan.log; exit 1)
+
+# Placement with scan stitching
+$(PART)/stamps/place.sum: flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(PART)/place.odb: $(PART)/stamps/place.sum $(PART)/floorplan.odb
+	cd $(PART) && $(PART_ENV) STAGE=place STAGE_IN=$(PART)/floorplan.odb \
+	  $(PNR_RUN) $(ROOT)/flow/common/place.tcl > place.log 2>&1 || (tail -20 place.log; exit 1)
+
+$(PART)/place.png: $(PART)/place.odb flow/common/picture.tcl
+	cd $(PART) && QT_QPA_PLATFORM=offscreen DEF=$(PART)/place.def IMAGE=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/common/picture.tcl > picture.log 2>&1 || (tail -20 picture.log; exit 1)
+
+# Clock tree
+$(PART)/stamps/cts.sum: flow/common/cts.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(PART)/cts.odb: $(PART)/stamps/cts.sum $(PART)/place.odb
+	cd $(PART) && $(PART_ENV) STAGE=cts STAGE_IN=$(PART)/place.odb \
+	  $(PNR_RUN) $(ROOT)/flow/common/cts.tcl > cts.log 2>&1 || (tail -20 cts.log; exit 1)
+
+# Routing
+$(PART)/stamps/route.sum: flow/common/route.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(PART)/route.odb: $(PART)/stamps/route.sum $(PART)/cts.odb
+	cd $(PART) && $(PART_ENV) STAGE=route STAGE_IN=$(PART)/cts.odb \
+	  $(PNR_RUN) $(ROOT)/flow/common/route.tcl > route.log 2>&1 || (tail -20 route.log; exit 1)
+
+# Fill, GDS and views
+$(PART)/stamps/final.sum: flow/common/final.tcl flow/common/views.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(PART)/final.odb: $(PART)/stamps/final.sum $(PART)/route.odb
+	cd $(PART) && $(PART_ENV) STAGE=final STAGE_IN=$(PART)/route.odb \
+	  $(PNR_RUN) $(ROOT)/flow/common/final.tcl > final.log 2>&1 || (tail -20 final.log; exit 1)
+
+$(PART)/ssu_part.lef $(PART)/ssu_part.spef $(PART)/ssu_part.v: $(PART)/final.odb
+
+$(PART)/ssu_part.gds: $(PART)/final.odb flow/common/gds.py
+	python3 flow/common/gds.py --def $(PART)/final.def --tech $(TECH_TCL) --top ssu_part --out $(PART)/ssu_part.new.gds > $(PART)/gds.log 2>&1 \
+	  || (tail -20 $(PART)/gds.log; exit 1)
+	mv $(PART)/ssu_part.new.gds $@
+
+# Timing views, one corner a session
+$(PART)/ssu_part_%.lib: $(PART)/final.odb flow/common/views.tcl
+	cd $(PART) && $(PART_ENV) STAGE=views VIEW_CORNER=$* STAGE_IN=$(PART)/final.odb \
+	  $(PNR_RUN) $(ROOT)/flow/common/views.tcl > views_$*.log 2>&1 || (tail -20 views_$*.log; exit 1)
+
+# Floorplan and scan check on the placed layout
+part-check: $(PART)/place.odb
+	python3 scripts/check_floorplan.py --def $(PART)/place.def --settings $(FLOW_SETTINGS) --tech $(TECH_TCL) --level part
+
+clean::
+	rm -rf $(PART)/synth $(PART)/stamps $(PART)/*.odb $(PART)/*.def $(PART)/*.log $(PART)/*.json $(PART)/*.png \
+	  $(PART)/*.rpt $(PART)/*.v $(PART)/*.spef $(PART)/*.lef $(PART)/*.lib $(PART)/*.gds
+
+# Append the figures of the last stage to the run table
+part-record:
+	python3 flow/common/record_run.py --run $(RUN) --level ssu_part --results $(PART)
