@@ -1,0 +1,116 @@
+{
+  "top": "ssu_part",
+  "files": [
+    "rtl/common/ssu_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_bits.sv",
+    "rtl/memory/sram_256x128.sv",
+    "rtl/memory/sram_256x64.sv",
+    "rtl/memory/sram_64x256.sv",
+    "rtl/engine/engine_program_pkg.sv",
+    "rtl/engine/coefficient_cordic.sv",
+    "rtl/engine/coefficient_multiplier.sv",
+    "rtl/engine/coefficient_root.sv",
+    "rtl/engine/coefficient_unit.sv",
+    "rtl/engine/complex_multiplier.sv",
+    "rtl/engine/operand_store.sv",
+    "rtl/engine/product_lane.sv",
+    "rtl/engine/smear_engine.sv",
+    "rtl/engine/staple_sums.sv",
+    "rtl/part/halo_request.sv",
+    "rtl/part/halo_service.sv",
+    "rtl/part/halo_store.sv",
+    "rtl/part/link_bank.sv",
+    "rtl/part/link_banks.sv",
+    "rtl/part/link_fetch.sv",
+    "rtl/part/link_input.sv",
+    "rtl/part/link_locator.sv",
+    "rtl/part/pair_queue.sv",
+    "rtl/part/port_queue.sv",
+    "rtl/part/site_step.sv",
+    "rtl/part/site_walker.sv",
+    "rtl/part/slot_decode.sv",
+    "rtl/part/ssu_part.sv",
+    "rtl/part/sweep_control.sv",
+    "rtl/part/writeback_fifo.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.689,
+      "target_ns": 0.689
+    }
+  ],
+  "reset": {
+    "port": "part_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ssu_top_tb",
+    "files": [
+      "rtl/top/config_decoder.sv",
+      "rtl/top/core_reset.sv",
+      "rtl/top/crossbar_input.sv",
+      "rtl/top/crossbar_output.sv",
+      "rtl/top/crossing_fifo.sv",
+      "rtl/top/fabric_port.sv",
+      "rtl/top/halo_crossbar.sv",
+      "rtl/top/packet_decoder.sv",
+      "rtl/top/packet_encoder.sv",
+      "rtl/top/partition_control.sv",
+      "rtl/top/request_queue.sv",
+      "rtl/top/round_robin.sv",
+      "rtl/top/sequencer_port.sv",
+      "rtl/top/ssu_top.sv",
+      "rtl/top/sweep_barrier.sv",
+      "tb/ssu_tb_pkg.sv",
+      "tb/ssu_fabric_model.sv",
+      "tb/ssu_sequencer_model.sv",
+      "tb/ssu_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +multipliers=4",
+      "+test=small +case=small_2222",
+      "+test=span",
+      "+test=multi",
+      "+test=config",
+      "+test=backpressure",
+      "+test=resets +kind=core",
+      "+test=resets +kind=fabric",
+      "+test=resets +kind=both",
+      "+test=resets +kind=phase"
+    ],
+    "instance": "dut.u_part0",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lattice.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ssu_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,38 @@
+// Operand store
+
+module operand_store (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic write_valid,
+  input  logic [5:0] write_slot,
+  input  logic [191:0] write_link,
+  input  logic [5:0] read_slot,
+  input  logic [1:0] read_beat,
+  output logic [63:0] read_data
+);
+
+  // slots 0 to 43 as loaded, 44 to 47 hold slots 0 to 3 of the other site bank
+  localparam int SLOTS = 48;
+
+  logic [191:0] links [SLOTS];
+  logic [191:0] selected;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clock;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(write_valid && (write_slot == 6'(slot))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      links[slot] <= write_link;
+    end
+  end
+
+  assign selected = links[read_slot];
+  assign read_data = selected[64*read_beat +: 64];
+
+endmodule

@@ -1,0 +1,82 @@
+// Staple sum store
+
+module staple_sums (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic add_valid,
+  input  logic [5:0] add_index,
+  input  logic [31:0] add_value,
+  input  logic add_first,
+  input  logic add_last,
+  output logic [31:0] sums [36]
+);
+
+  // Parts are kept to 18 bits while staples are added; the last addition rounds the sum to
+  // Q3.12 in place, and readers take the low 16 bits.
+  logic signed [17:0] stored_re [36];
+  logic signed [17:0] stored_im [36];
+  logic pending_valid;
+  logic [5:0] pending_index;
+  logic pending_last;
+  logic signed [17:0] pending_re;
+  logic signed [17:0] pending_im;
+  logic signed [17:0] base_re;
+  logic signed [17:0] base_im;
+  logic signed [17:0] final_re;
+  logic signed [17:0] final_im;
+
+  function automatic logic signed [17:0] quarter(input logic signed [17:0] value);
+    logic signed [17:0] rounded;
+    rounded = (value + 18'sd2) >>> 2;
+    if (rounded > 18'sd32767) begin
+      return 18'sd32767;
+    end
+    if (rounded < -18'sd32768) begin
+      return -18'sd32768;
+    end
+    return rounded;
+  endfunction
+
+  // add the staple entry
+  assign base_re = add_first ? 18'sd0 : stored_re[add_index];
+  assign base_im = add_first ? 18'sd0 : stored_im[add_index];
+
+  always_ff @(posedge clk) begin
+    pending_index <= add_index;
+    pending_last <= add_last;
+    pending_re <= base_re + 18'(signed'(add_value[15:0]));
+    pending_im <= base_im + 18'(signed'(add_value[31:16]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= add_valid;
+    end
+  end
+
+  // store, rounded after the last staple
+  assign final_re = pending_last ? quarter(pending_re) : pending_re;
+  assign final_im = pending_last ? quarter(pending_im) : pending_im;
+
+  for (genvar index = 0; index < 36; index++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(pending_valid && (pending_index == 6'(index))),
+      .test_enable(scan_en),
+      .gated_clk(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      stored_re[index] <= final_re;
+      stored_im[index] <= final_im;
+    end
+
+    assign sums[index] = {stored_im[index][15:0], stored_re[index][15:0]};
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+// Core clock resets
+
+module core_reset #(
+  parameter int COPIES = 4
+) (
+  input  logic clk,
+  input  logic core_rst_n,
+  input  logic fabric_rst_n,
+  input  logic scan_mode,
+
+  output logic source_rst_n,
+  output logic pin_rst_n,
+  output logic [COPIES-1:0] logic_rst_n,
+  output logic error_rst_n,
+  output logic abort_n
+);
+
+  logic core_sync_n;
+  logic fabric_sync_n;
+  logic [COPIES-1:0] logic_reset_q;
+  logic error_reset_q;
+  logic abort_q;
+
+  // Synchronize both pins into the core clock
+  reset_sync u_core_sync (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(core_sync_n)
+  );
+
+  reset_sync u_fabric_sync (
+    .clk(clk),
+    .rst_n(fabric_rst_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(fabric_sync_n)
+  );
+
+  // A fabric reset aborts the core logic like a core reset
+  assign source_rst_n = core_sync_n & fabric_sync_n;
+  assign pin_rst_n = core_rst_n & fabric_rst_n;
+
+  // Register the resets before they fan out, one copy for each group of units
+  always_ff @(posedge clk) begin
+    logic_reset_q <= {COPIES{source_rst_n}};
+    error_reset_q <= core_sync_n;
+    abort_q <= fabric_sync_n;
+  end
+
+  // In test every reset follows its pins
+  assign logic_rst_n = scan_mode ? {COPIES{pin_rst_n}} : logic_reset_q;
+  assign error_rst_n = scan_mode ? core_rst_n : error_reset_q;
+  assign abort_n = scan_mode ? fabric_rst_n : abort_q;
+
+endmodule
