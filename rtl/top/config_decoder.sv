@@ -25,7 +25,6 @@ module config_decoder
   logic [15:0] pending_weight;
   logic [7:0] pending_sweeps;
   logic [3:0] pending_extent;
-  logic [PARTITIONS-1:0][OWNER_TABLE_BITS-1:0] pending_owner;
   logic global_written;
   logic [PARTITIONS-1:0] owners_written;
   logic set_complete;
@@ -138,8 +137,6 @@ module config_decoder
         pending_table <= packet_payload;
       end
     end
-
-    assign pending_owner[part] = pending_table;
 
     // After reset every partition owns all of its neighbours
     clock_gate u_active_gate (

@@ -16,14 +16,14 @@ module round_robin #(
   logic [REQUESTERS-1:0] masked_first;
   logic [REQUESTERS-1:0] plain_first;
 
-  // prefer the first request above the last grant
+  // Prefer the first request above the last grant
   assign after_last = ~(last | (last - 1'b1));
   assign masked = request & after_last;
   assign masked_first = masked & (~masked + 1'b1);
   assign plain_first = request & (~request + 1'b1);
   assign grant = (|masked) ? masked_first : plain_first;
 
-  // remember the grant once it is used
+  // Remember the grant once it is used
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last <= REQUESTERS'(1) << (REQUESTERS - 1);

@@ -45,7 +45,7 @@ module sweep_barrier
   logic start_sweep;
   logic sweep_finished;
 
-  // Count the links of a sweep: 6 partitions, 4 directions, 16 sites times 2 per extent of 4
+  // Links in a sweep, 384 doubled for each extent of 4
   always_comb begin
     extent_fours = '0;
     for (int dimension = 0; dimension < 4; dimension++) begin

@@ -104,7 +104,9 @@ module ssu_top_unit_tb;
   bit current_valid = 0;
   logic [PACKET_BITS-1:0] current_packet;
   bit sending = 1;
+  int send_percent = 90;
   int packets_sent = 0;
+  int input_waits = 0;
 
   bit fabric_requests_on = 1;
   bit outstanding [128];
@@ -198,12 +200,14 @@ module ssu_top_unit_tb;
     if (fab_in_valid && fab_in_ready) begin
       current_valid = 0;
       packets_sent++;
+    end else if (fab_in_valid && fabric_rst_n && core_rst_n) begin
+      input_waits++;
     end
     if (!current_valid && sending) begin
       if (priority_queue.size() > 0) begin
         current_packet = priority_queue.pop_front();
         current_valid = 1;
-      end else if (main_queue.size() > 0 && coin(90)) begin
+      end else if (main_queue.size() > 0 && coin(send_percent)) begin
         current_packet = main_queue.pop_front();
         current_valid = 1;
       end
@@ -523,6 +527,9 @@ module ssu_top_unit_tb;
     if (seq_status[0] !== 1'b1) fail("committed set not shown as pending");
     final_reload = 1;
     start_run(1);
+    while (!(smeared_count > 100)) @(posedge fabric_clk);
+    $display("unit: seq_start during the run is ignored");
+    pulse_start();
     finish_run(200);
     expect_error(1'b0, "first run");
 
@@ -858,6 +865,10 @@ module ssu_top_unit_tb;
     end
     if ($value$plusargs("break=%d", break_expectation)) begin
     end
+    if ($value$plusargs("stall=%d", stall_percent)) begin
+    end
+    if ($value$plusargs("send_percent=%d", send_percent)) begin
+    end
     void'($urandom(seed));
     $display("unit: test %s, seed %0d", test_name, seed);
     power_on();
@@ -875,7 +886,8 @@ module ssu_top_unit_tb;
     endcase
     wait_core(50);
     if (model_errors != 0) fail($sformatf("%0d errors in the partition stand-ins", model_errors));
-    $display("unit: %0d packets sent, %0d received, %0d fabric requests answered", packets_sent, packets_received, fabric_requests_answered);
+    $display("unit: %0d packets sent, %0d received, %0d fabric requests answered, %0d fabric cycles waited on fab_in_ready",
+             packets_sent, packets_received, fabric_requests_answered, input_waits);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
