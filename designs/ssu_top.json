@@ -89,7 +89,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +multipliers=4",
+      "+test=workload +multipliers=2",
       "+test=small +case=small_2222",
       "+test=span",
       "+test=multi",

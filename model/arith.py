@@ -240,9 +240,11 @@ def q_squared(q):
 
 
 def q_cubed_trace(q, square):
-    """tr(Q^3) in Q3.12."""
-    terms = [(square[i][j], q[j][i]) for i in range(3) for j in range(3)]
-    return entry(terms, 13, real_only=True)[0]
+    """tr(Q^3) in Q3.12, the sum of the three rounded diagonal elements of Q^2 Q."""
+    total = 0
+    for i in range(3):
+        total += entry([(square[i][k], q[k][i]) for k in range(3)], 13, real_only=True)[0]
+    return total
 
 
 # coefficient unit

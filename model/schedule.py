@@ -15,6 +15,7 @@ SPECIAL_AT = 7
 LATENCY = 7
 SUM_LATENCY = 9
 STAGE_BEATS = 3
+MAX_SPAN = 8
 SHIFT_CODES = {12: 0, 13: 1, 14: 2, 15: 3, 16: 4}
 CONSTANTS = ["one14", "one13", "i_weight", "twice_third", "third"]
 
@@ -35,7 +36,7 @@ class Entry:
 
     @property
     def last(self):
-        return self.start + len(self.terms) - 1
+        return self.times[-1]
 
     def reads(self):
         keys = []
@@ -200,18 +201,20 @@ def build_site():
                     b, cb = element(q, k, j)
                     terms.append((a, b, ca, cb, 0))
                 key = graph.value()
-                special = ("coefficient", 4 * mu + i) if i == j else None
+                special = ("coefficient", 8 * mu + i) if i == j else None
                 graph.add(Entry(terms, 14, real=(i == j), dest=key, special=special, label=f"P{mu}[{i}{j}]"))
                 square[(i, j)] = key
-        terms = []
         for i in range(3):
-            for j in range(3):
-                a, ca = element(square, i, j)
-                b, cb = element(q, j, i)
+            terms = []
+            for k in range(3):
+                a, ca = element(square, i, k)
+                b, cb = element(q, k, i)
                 terms.append((a, b, ca, cb, 0))
-        graph.add(Entry(terms, 13, real=True, special=("coefficient", 4 * mu + 3), label=f"T{mu}"))
+            graph.add(Entry(terms, 13, real=True, special=("coefficient", 8 * mu + 3 + i), label=f"C{mu}[{i}{i}]"))
         graph.event("start", mu)
+        return q, square
 
+    def late_tail(mu, q, square):
         f = [("coef", mu, n) for n in range(3)]
         exp_rows = []
         for i in range(2):
@@ -236,7 +239,10 @@ def build_site():
             backward(mu, nu)
         for nu in range(mu + 1, 4):
             forward(mu, nu)
-        tail(mu)
+        graph.order.append(("late", True))
+        matrices = tail(mu)
+        late_tail(mu, *matrices)
+        graph.order.append(("late", False))
 
     # the last staging of a slot releases it for the next site
     last = {}
@@ -245,6 +251,13 @@ def build_site():
     for stage in last.values():
         stage.free = True
     return graph
+
+
+class LateSum(RuntimeError):
+    def __init__(self, mu, ready):
+        super().__init__(f"staple sums of link {mu} are ready at {ready}")
+        self.mu = mu
+        self.ready = ready
 
 
 class ModuloSchedule:
@@ -262,6 +275,7 @@ class ModuloSchedule:
         self.units = units
         self.length = period
         self.lane_busy = [set() for _ in range(multipliers)]
+        self.accumulator_busy = [[set(), set()] for _ in range(multipliers)]
         self.port_busy = set()
         self.special_busy = {"sum": set(), "out": set(), "coefficient": set()}
         self.control_busy = {"wait": set(), "emit": set(), "start": set()}
@@ -273,6 +287,7 @@ class ModuloSchedule:
         self.emit = {}
         self.wait_out = {}
         self.cursor = 0
+        self.reserving = False
 
     def free_slots(self, busy, start, count):
         return all((start + k) % self.period not in busy for k in range(count))
@@ -280,6 +295,10 @@ class ModuloSchedule:
     def operand_ready(self, key):
         if key[0] == "const":
             return 0
+        if key[0] == "sum":
+            if self.reserving:
+                return self.assumed[key[1] // 9]
+            return max(self.sum_writes[key[1]]) + SUM_LATENCY - SPECIAL_AT
         return self.ready.get(key)
 
     def place_stage(self, stage, not_before):
@@ -292,44 +311,102 @@ class ModuloSchedule:
         for word in range(6):
             self.ready[("w", stage.key, word)] = time + word // 2 + 1
 
-    def place_entry(self, entry):
+    def earliest(self, entry, skip_stages=False):
         earliest = 0
         for k, (a, b, _, _, _) in enumerate(entry.terms):
             for key in (a, b):
+                if skip_stages and key[0] == "w" and self.graph.stages[key[1]].start is None:
+                    continue
                 ready = self.operand_ready(key)
                 if ready is None:
                     raise RuntimeError(f"{entry.label} reads {key} before it is produced")
                 earliest = max(earliest, ready - k)
-        kind = entry.special[0] if entry.special else None
-        if kind == "out":
-            mu = entry.special[1]
-            if mu >= 2:
-                earliest = max(earliest, self.emit[mu - 2] - WRITE_AT + 1)
+        return earliest
+
+    def place_entry(self, entry):
+        ready = self.term_ready(entry)
         count = len(entry.terms)
-        time = earliest
-        while True:
-            if time > earliest + 4 * self.period:
-                raise RuntimeError(f"no room for {entry.label} in a period of {self.period}")
-            lane = next((l for l in range(self.multipliers) if self.free_slots(self.lane_busy[l], time, count)), None)
-            if lane is not None and self.special_fits(entry, time + count - 1 + SPECIAL_AT):
-                break
-            time += 1
+        lane, accumulator, times = self.best_slot(entry, min(ready), count, ready)
+        kind = entry.special[0] if entry.special else None
         entry.lane = lane
-        entry.start = time
-        for k in range(count):
-            self.lane_busy[lane].add((time + k) % self.period)
+        entry.accumulator = accumulator
+        entry.times = times
+        entry.start = times[0]
+        period = self.period
+        for time in times:
+            self.lane_busy[lane].add(time % period)
+        for time in range(times[0], times[-1] + 1):
+            self.accumulator_busy[lane][accumulator].add(time % period)
         write = entry.last + SPECIAL_AT
         if kind:
-            self.special_busy[kind].add(write % self.period)
+            self.special_busy[kind].add(write % period)
         if kind == "sum":
             self.sum_writes.setdefault(entry.special[1], []).append(write)
         if entry.dest is not None:
             self.ready[entry.dest] = entry.last + LATENCY
-        for k, (a, b, _, _, _) in enumerate(entry.terms):
+        for time, (a, b, _, _, _) in zip(times, entry.terms):
             for key in (a, b):
                 if key[0] != "const":
-                    self.last_read[key] = max(self.last_read.get(key, 0), time + k)
-        self.cursor = max(self.cursor, time)
+                    self.last_read[key] = max(self.last_read.get(key, 0), time)
+        if not entry.label.startswith(("E", "U", "RL")):
+            self.cursor = max(self.cursor, times[0])
+
+    def anchor(self, entry):
+        """The tail's copies of a site link are staged shortly before the matrices that they meet."""
+        if entry.label.startswith("RL"):
+            return self.ready[("coef", int(entry.label[2]), 0)] - 16
+        if entry.label.startswith("RO"):
+            mu = int(entry.label[2])
+            return self.operand_ready(("sum", 9 * mu)) - 16
+        return 0
+
+    def term_ready(self, entry, skip_stages=False):
+        times = []
+        for a, b, _, _, _ in entry.terms:
+            ready = 0
+            for key in (a, b):
+                if skip_stages and key[0] == "w" and self.graph.stages[key[1]].start is None:
+                    continue
+                value = self.operand_ready(key)
+                if value is None:
+                    raise RuntimeError(f"{entry.label} reads {key} before it is produced")
+                ready = max(ready, value)
+            times.append(ready)
+        return times
+
+    def best_slot(self, entry, earliest, count, ready=None):
+        """Term cycles on one lane and one of its two accumulators, finishing as early as possible."""
+        if ready is None:
+            ready = [earliest] * count
+        best = None
+        period = self.period
+        for start in range(max(earliest, ready[0]), max(earliest, ready[0]) + period):
+            if best is not None and start > best[0]:
+                break
+            for lane in range(self.multipliers):
+                busy = self.lane_busy[lane]
+                if start % period in busy:
+                    continue
+                times = [start]
+                for k in range(1, count):
+                    time = max(times[-1] + 1, ready[k])
+                    while time % period in busy:
+                        time += 1
+                    times.append(time)
+                last = times[-1]
+                if last - start > MAX_SPAN or not self.special_fits(entry, last + SPECIAL_AT):
+                    continue
+                for accumulator in range(2):
+                    held = self.accumulator_busy[lane][accumulator]
+                    if all(t % period not in held for t in range(start, last + 1)):
+                        key = (last, last - start, lane)
+                        if best is None or key < best[1]:
+                            best = (last, key, lane, accumulator, times)
+                        break
+        if best is None:
+            raise RuntimeError(f"no room for {entry.label} in a period of {self.period}")
+        _, _, lane, accumulator, times = best
+        return lane, accumulator, times
 
     def special_fits(self, entry, write):
         if not entry.special:
@@ -343,11 +420,26 @@ class ModuloSchedule:
                     return False
         return True
 
-    def place_start(self, mu):
-        writes = [e.last + SPECIAL_AT for e in self.graph.entries
-                  if e.special and e.special[0] == "coefficient" and e.special[1] // 4 == mu]
+    def start_ready(self, mu):
+        return max(e.last + SPECIAL_AT for e in self.graph.entries
+                   if e.special and e.special[0] == "coefficient" and e.special[1] // 8 == mu) + 1
+
+    def reserve_start(self, mu, time):
         unit = mu % self.units
-        time = max(writes) + 1
+        busy = self.coefficient_latency + 1
+        if not self.free_slots(self.unit_busy[unit], time, busy) or time % self.period in self.control_busy["start"]:
+            raise RuntimeError(f"coefficient unit {unit} is full")
+        for k in range(busy):
+            self.unit_busy[unit].add((time + k) % self.period)
+        self.control_busy["start"].add(time % self.period)
+        self.coefficient_start[mu] = time
+        for n in range(3):
+            self.ready[("coef", mu, n)] = time + self.coefficient_latency + 1
+
+    def place_start(self, mu):
+        unit = mu % self.units
+        time = self.start_ready(mu)
+        writes = [time - 1]
         busy = self.coefficient_latency + 1
         while not (self.free_slots(self.unit_busy[unit], time, busy)
                    and time % self.period not in self.control_busy["start"]):
@@ -364,40 +456,62 @@ class ModuloSchedule:
     def place_emit(self, mu):
         products = [e for e in self.graph.entries if e.special and e.special[0] == "out" and e.special[1] == mu]
         time = max(e.last for e in products) + SPECIAL_AT + 1
-        if mu > 0:
-            time = max(time, self.emit[mu - 1] + 1)
         while time % self.period in self.control_busy["emit"]:
             time += 1
         self.control_busy["emit"].add(time % self.period)
         self.emit[mu] = time
 
         # wait for the result slot before the first product can write it
-        latest = min(e.last for e in products) + WRITE_AT
-        earliest = self.emit[mu - 2] + 1 if mu >= 2 else 0
-        wait = latest
+        wait = min(e.last for e in products) + WRITE_AT
         while wait % self.period in self.control_busy["wait"]:
             wait -= 1
-        if wait < earliest:
-            raise RuntimeError(f"no cycle for the result wait of link {mu}")
         self.control_busy["wait"].add(wait % self.period)
         self.wait_out[mu] = wait
 
-    def run(self):
+    def run(self, assumed=None):
+        """Place the site. The tails of the links go first, from assumed times at which their
+        staple sums are complete, and the staples then fill the lanes around them."""
+        self.assumed = assumed
+        if assumed:
+            self.reserving = True
+            self.place_items(reserved=True)
+            self.reserving = False
+        self.place_items(reserved=False)
+        if assumed:
+            for mu in range(4):
+                ready = max(max(self.sum_writes[9 * mu + k]) for k in range(9)) + SUM_LATENCY - SPECIAL_AT
+                if ready > assumed[mu]:
+                    raise LateSum(mu, ready)
+        self.check()
+        self.allocate()
+
+    def place_items(self, reserved):
+        inside = False
         for kind, item in self.graph.order:
             if kind == "stage":
                 continue
+            if kind == "late":
+                inside = item
+                continue
+            if self.assumed and inside != reserved:
+                continue
             if kind == "entry":
-                for a, b, _, _, _ in item.terms:
-                    for key in (a, b):
-                        if key[0] == "w" and self.graph.stages[key[1]].start is None:
-                            self.place_stage(self.graph.stages[key[1]], self.cursor - 2)
+                pending = [self.graph.stages[key[1]] for a, b, _, _, _ in item.terms for key in (a, b)
+                           if key[0] == "w" and self.graph.stages[key[1]].start is None]
+                if pending:
+                    # stage just ahead of the first lane slot that the entry could take
+                    ready = self.term_ready(item, skip_stages=True)
+                    anchor = self.anchor(item)
+                    ready = [max(r, anchor) for r in ready]
+                    _, _, times = self.best_slot(item, min(ready), len(item.terms), ready)
+                    slot = times[0]
+                    for stage in dict.fromkeys(pending):
+                        self.place_stage(stage, slot - STAGE_BEATS)
                 self.place_entry(item)
             elif kind == "start":
                 self.place_start(item)
             else:
                 self.place_emit(item)
-        self.check()
-        self.allocate()
 
     def check(self):
         period = self.period
@@ -414,13 +528,11 @@ class ModuloSchedule:
             if max(reads) >= self.coefficient_start[mu] + self.coefficient_latency + period:
                 raise RuntimeError(f"coefficients of link {mu} are overwritten before use")
             inputs = [e.last + SPECIAL_AT for e in self.graph.entries
-                      if e.special and e.special[0] == "coefficient" and e.special[1] // 4 == mu]
+                      if e.special and e.special[0] == "coefficient" and e.special[1] // 8 == mu]
             if self.coefficient_start[mu] >= min(inputs) + period:
                 raise RuntimeError(f"inputs of link {mu} are overwritten before the start")
-        if self.emit[3] >= self.emit[0] + period:
-            raise RuntimeError("results leave out of order")
-        for mu in (0, 1):
-            if self.emit[mu + 2] >= self.wait_out[mu] + period:
+        for mu in range(4):
+            if self.emit[mu] >= self.wait_out[mu] + period:
                 raise RuntimeError(f"result slot of link {mu} is still taken")
         for stage in self.graph.stages.values():
             if stage.slot >= 4 and stage.start + STAGE_BEATS > period + min(
@@ -762,7 +874,8 @@ class ArrayEncoding:
 
 def lane_fields(source_bits, dest_bits):
     return [Field("valid", 1), Field("a", source_bits), Field("b", source_bits), Field("conj_a", 1),
-            Field("conj_b", 1), Field("negate", 1), Field("first", 1), Field("last", 1), Field("shift", 3),
+            Field("conj_b", 1), Field("negate", 1), Field("first", 1), Field("last", 1), Field("accumulator", 1),
+            Field("shift", 3),
             Field("real_only", 1), Field("dest_valid", 1), Field("dest", dest_bits), Field("special", 2),
             Field("index", 6), Field("sum_first", 1), Field("sum_last", 1)]
 
@@ -770,16 +883,26 @@ def lane_fields(source_bits, dest_bits):
 def control_fields(slot_bits, region_bits):
     return [Field("stage_valid", 1), Field("stage_slot", slot_bits), Field("stage_beat", 2),
             Field("stage_region", region_bits), Field("stage_previous", 1), Field("stage_free", 1),
-            Field("wait_valid", 1), Field("wait_slot", 1), Field("wait_previous", 1),
-            Field("emit_valid", 1), Field("emit_slot", 1), Field("emit_direction", 2), Field("emit_previous", 1),
+            Field("wait_valid", 1), Field("wait_slot", 2), Field("wait_previous", 1),
+            Field("emit_valid", 1), Field("emit_slot", 2), Field("emit_previous", 1),
             Field("start_valid", 1), Field("start_unit", 1), Field("start_link", 2)]
 
 
 SPECIAL_KIND = {"sum": 1, "out": 2, "coefficient": 3}
 
 
-def encode_array(schedule, encoding, lanes_max):
+def port_tables(schedule, encoding):
+    """Global sources read by each lane port, in a fixed order; the program gives indexes into these."""
     schedule.producer_lane = {e.dest: e.lane for e in schedule.graph.entries if e.dest is not None}
+    tables = {}
+    for entry in schedule.graph.entries:
+        for a, b, _, _, _ in entry.terms:
+            tables.setdefault((entry.lane, "a"), set()).add(encoding.source(a))
+            tables.setdefault((entry.lane, "b"), set()).add(encoding.source(b))
+    return {key: sorted(values) for key, values in tables.items()}
+
+
+def encode_array(schedule, encoding, lanes_max, tables):
     period = schedule.period
     flags = schedule.sum_flags()
     words = [{"lanes": [dict() for _ in range(lanes_max)], "control": dict()} for _ in range(period)]
@@ -789,11 +912,13 @@ def encode_array(schedule, encoding, lanes_max):
 
     for entry in schedule.graph.entries:
         for k, (a, b, conj_a, conj_b, negate) in enumerate(entry.terms):
-            values = words[(entry.start + k) % period]["lanes"][entry.lane]
+            values = words[entry.times[k] % period]["lanes"][entry.lane]
             if values:
-                raise RuntimeError(f"lane {entry.lane} used twice at cycle {(entry.start + k) % period}")
-            values.update(valid=1, a=encoding.source(a), b=encoding.source(b), conj_a=conj_a, conj_b=conj_b,
+                raise RuntimeError(f"lane {entry.lane} used twice at cycle {entry.times[k] % period}")
+            values.update(valid=1, a=tables[(entry.lane, "a")].index(encoding.source(a)),
+                          b=tables[(entry.lane, "b")].index(encoding.source(b)), conj_a=conj_a, conj_b=conj_b,
                           negate=negate, first=int(k == 0), last=int(k == len(entry.terms) - 1),
+                          accumulator=entry.accumulator,
                           shift=SHIFT_CODES[entry.shift], real_only=int(entry.real))
             if entry.dest is not None:
                 values.update(dest_valid=1, dest=schedule.word_of[entry.dest])
@@ -805,7 +930,7 @@ def encode_array(schedule, encoding, lanes_max):
                     values.update(index=entry.special[1], sum_first=int(first), sum_last=int(last))
                 elif kind == "out":
                     mu = entry.special[1]
-                    values["index"] = 6 * (mu % 2) + entry.special[2]
+                    values["index"] = 6 * mu + entry.special[2]
                 else:
                     values["index"] = entry.special[1]
     for stage in schedule.graph.stages.values():
@@ -815,9 +940,9 @@ def encode_array(schedule, encoding, lanes_max):
                                  stage_previous=time // period, stage_free=int(stage.free and beat == STAGE_BEATS - 1))
     for mu in range(4):
         wait = schedule.wait_out[mu]
-        control(wait).update(wait_valid=1, wait_slot=mu % 2, wait_previous=wait // period)
+        control(wait).update(wait_valid=1, wait_slot=mu, wait_previous=wait // period)
         emit = schedule.emit[mu]
-        control(emit).update(emit_valid=1, emit_slot=mu % 2, emit_direction=mu, emit_previous=emit // period)
+        control(emit).update(emit_valid=1, emit_slot=mu, emit_previous=emit // period)
         start = schedule.coefficient_start[mu]
         control(start).update(start_valid=1, start_unit=mu % schedule.units, start_link=mu)
     return words
@@ -858,23 +983,33 @@ def plan(multipliers):
     coefficient = CoefficientSchedule(build_coefficient_program())
     coefficient.run()
     units = 1 if multipliers == 2 else 2
+    latency = coefficient.length + 1
     terms = sum(len(e.terms) for e in build_site().entries)
     period = -(-terms // multipliers)
-    while True:
-        # the unit starts two cycles after its start pulse and takes one more to write the last coefficient
-        schedule = ModuloSchedule(build_site(), multipliers, period, coefficient.length + 1, units)
+    while period <= 2 * terms // multipliers:
+        # assume the sums of link mu complete at (mu + 1) quarters of the period, then correct
+        assumed = {mu: (mu + 1) * period // 4 for mu in range(4)}
         try:
-            schedule.run()
-            return schedule, coefficient
+            for _ in range(16):
+                schedule = ModuloSchedule(build_site(), multipliers, period, latency, units)
+                try:
+                    schedule.run(assumed=assumed)
+                    return schedule, coefficient
+                except LateSum as late:
+                    assumed[late.mu] = late.ready + 2
+            raise RuntimeError("the staple sums do not settle")
         except RuntimeError as error:
             print(f"  period {period}: {error}", flush=True)
             period += 2
+    raise RuntimeError("no period fits")
 
 
 def package_text(plans, coefficient):
     lanes_max = max(plans)
     encodings = {m: ArrayEncoding(s) for m, s in plans.items()}
-    source_bits = bits_for(max(e.sources for e in encodings.values()))
+    tables = {m: port_tables(s, encodings[m]) for m, s in plans.items()}
+    port_width = max(len(t) for m in tables for t in tables[m].values())
+    source_bits = bits_for(port_width)
     dest_bits = bits_for(max(e.bank_words for e in encodings.values()))
     region_bits = bits_for(max(e.regions for e in encodings.values()))
     lane = lane_fields(source_bits, dest_bits)
@@ -908,6 +1043,24 @@ def package_text(plans, coefficient):
     out.append(f"  localparam int UNITS [5] = '{{{units}}};")
     lags = ", ".join("1" if m in plans else "0" for m in range(5))
     out.append(f"  localparam int LAG [5] = '{{{lags}}};")
+    out.append(f"  localparam int PORT_WIDTH = {port_width};")
+    out.append("")
+    out.append("  // sources that each lane port reads, as indexes of the engine's source list")
+    index_bits = bits_for(max(e.sources for e in encodings.values()))
+    fields = lanes_max * 2 * port_width
+    out.append(f"  localparam int SOURCE_INDEX_BITS = {index_bits};")
+    out.append(f"  localparam int PORT_TABLE_BITS = {fields * index_bits};")
+    out.append(f"  localparam int PORT_COUNT_BITS = {lanes_max * 2 * 8};")
+    for m in range(2, 5):
+        table_value = 0
+        count_value = 0
+        for (lane_index, port), table in tables.get(m, {}).items():
+            row = lane_index * 2 + int(port == "b")
+            count_value |= len(table) << (8 * row)
+            for index, value in enumerate(table):
+                table_value |= value << (index_bits * (row * port_width + index))
+        out.append(f"  localparam logic [PORT_TABLE_BITS-1:0] PORT_TABLE_{m} = {fields * index_bits}'h{table_value:x};")
+        out.append(f"  localparam logic [PORT_COUNT_BITS-1:0] PORT_COUNT_{m} = {lanes_max * 16}'h{count_value:x};")
     out.append("")
     out.append(f"  localparam int COEFFICIENT_LENGTH = {coefficient.length};")
     out.append(f"  localparam int COEFFICIENT_PC_BITS = {bits_for(coefficient.length + 1)};")
@@ -942,7 +1095,7 @@ def package_text(plans, coefficient):
     out.append("    word = '0;")
     out.append("    case (multipliers)")
     for m, schedule in sorted(plans.items()):
-        words = encode_array(schedule, encodings[m], lanes_max)
+        words = encode_array(schedule, encodings[m], lanes_max, tables[m])
         out.append(f"      {m}: begin")
         out.append("        case (pc)")
         for cycle, word in enumerate(words):
@@ -1010,6 +1163,10 @@ def main():
         plans[multipliers] = schedule
         print(f"multipliers {multipliers}: {schedule.length} cycles a site, {schedule.bank_words} words a lane, "
               f"{schedule.region_count} link regions", flush=True)
+        for mu in range(4):
+            sums = max(max(schedule.sum_writes[9 * mu + k]) for k in range(9)) + SUM_LATENCY - SPECIAL_AT
+            print(f"  link {mu}: sums ready {sums}, coefficients start {schedule.coefficient_start[mu]}, "
+                  f"result out {schedule.emit[mu]}", flush=True)
     print(f"coefficient unit: {coefficient.length} cycles, registers {coefficient.registers}", flush=True)
     with open(arguments.output, "w") as handle:
         handle.write(package_text(plans, coefficient))

@@ -8,13 +8,13 @@ module coefficient_unit
   input  logic scan_en,
   input  logic start,
   input  logic signed [17:0] c1_sum,
-  input  logic signed [15:0] trace3,
+  input  logic signed [17:0] trace3,
   output logic out_valid,
   output logic [2:0] out_index,
   output logic [15:0] out_value
 );
 
-  localparam int SOURCES = MULTIPLIER_REGISTERS + OTHER_REGISTERS + COEFFICIENT_CONSTANTS;
+  localparam int SOURCE_COUNT = MULTIPLIER_REGISTERS + OTHER_REGISTERS + COEFFICIENT_CONSTANTS;
   localparam logic [3:0] OP_MUL = 4'd1;
   localparam logic [3:0] OP_ALU = 4'd2;
   localparam logic [3:0] OP_MAX0 = 4'd3;
@@ -36,7 +36,7 @@ module coefficient_unit
   logic [REGISTER_BITS-1:0] cordic_dest_second;
   logic signed [29:0] multiplier_registers [MULTIPLIER_REGISTERS];
   logic signed [29:0] other_registers [OTHER_REGISTERS];
-  logic signed [29:0] sources [SOURCES];
+  logic signed [29:0] sources [SOURCE_COUNT];
   logic signed [29:0] operand_a;
   logic signed [29:0] operand_b;
   logic series;

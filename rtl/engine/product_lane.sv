@@ -24,6 +24,7 @@ module product_lane
   typedef struct packed {
     logic first;
     logic last;
+    logic accumulator;
     logic [2:0] shift;
     logic real_only;
     logic dest_valid;
@@ -43,10 +44,10 @@ module product_lane
   term_t term_q [6];
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
-  logic [ACC_BITS-1:0] save_re;
-  logic [ACC_BITS-1:0] save_im;
-  logic [ACC_BITS-1:0] carry_re;
-  logic [ACC_BITS-1:0] carry_im;
+  logic [ACC_BITS-1:0] save_re [2];
+  logic [ACC_BITS-1:0] save_im [2];
+  logic [ACC_BITS-1:0] carry_re [2];
+  logic [ACC_BITS-1:0] carry_im [2];
   logic [ACC_BITS-1:0] total_re;
   logic [ACC_BITS-1:0] total_im;
   logic [ACC_BITS-1:0] round_bit;
@@ -77,7 +78,7 @@ module product_lane
     conj_a_q <= issue.conj_a;
     conj_b_q <= issue.conj_b;
     negate_q <= issue.negate;
-    term_q[0] <= term_t'{issue.first, issue.last, issue.shift, issue.real_only, issue.dest_valid, issue.dest,
+    term_q[0] <= term_t'{issue.first, issue.last, issue.accumulator, issue.shift, issue.real_only, issue.dest_valid, issue.dest,
                          issue.special, issue.index, issue.sum_first, issue.sum_last};
     for (int stage = 1; stage < 6; stage++) begin
       term_q[stage] <= term_q[stage-1];
@@ -106,27 +107,30 @@ module product_lane
   );
 
   // accumulate: one carry-save level, the rounding constant enters with the first term
+  // Two accumulators let the terms of two entries interleave on the lane.
   assign round_bit = ACC_BITS'(1) << (11 + term_q[3].shift);
   assign in_re = ACC_BITS'(product_re);
   assign in_im = ACC_BITS'(product_im);
-  assign old_save_re = term_q[3].first ? round_bit : save_re;
-  assign old_save_im = term_q[3].first ? round_bit : save_im;
-  assign old_carry_re = term_q[3].first ? '0 : carry_re;
-  assign old_carry_im = term_q[3].first ? '0 : carry_im;
+  assign old_save_re = term_q[3].first ? round_bit : save_re[term_q[3].accumulator];
+  assign old_save_im = term_q[3].first ? round_bit : save_im[term_q[3].accumulator];
+  assign old_carry_re = term_q[3].first ? '0 : carry_re[term_q[3].accumulator];
+  assign old_carry_im = term_q[3].first ? '0 : carry_im[term_q[3].accumulator];
 
-  always_ff @(posedge clk) begin
-    if (valid_q[3]) begin
-      save_re <= old_save_re ^ old_carry_re ^ in_re;
-      save_im <= old_save_im ^ old_carry_im ^ in_im;
-      carry_re <= ((old_save_re & old_carry_re) | (old_save_re & in_re) | (old_carry_re & in_re)) << 1;
-      carry_im <= ((old_save_im & old_carry_im) | (old_save_im & in_im) | (old_carry_im & in_im)) << 1;
+  for (genvar index = 0; index < 2; index++) begin : g_accumulator
+    always_ff @(posedge clk) begin
+      if (valid_q[3] && (term_q[3].accumulator == 1'(index))) begin
+        save_re[index] <= old_save_re ^ old_carry_re ^ in_re;
+        save_im[index] <= old_save_im ^ old_carry_im ^ in_im;
+        carry_re[index] <= ((old_save_re & old_carry_re) | (old_save_re & in_re) | (old_carry_re & in_re)) << 1;
+        carry_im[index] <= ((old_save_im & old_carry_im) | (old_save_im & in_im) | (old_carry_im & in_im)) << 1;
+      end
     end
   end
 
   // resolve the carry once per finished entry
   always_ff @(posedge clk) begin
-    total_re <= save_re + carry_re;
-    total_im <= save_im + carry_im;
+    total_re <= save_re[term_q[4].accumulator] + carry_re[term_q[4].accumulator];
+    total_im <= save_im[term_q[4].accumulator] + carry_im[term_q[4].accumulator];
   end
 
   // round, saturate and write

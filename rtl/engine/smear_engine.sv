@@ -30,6 +30,10 @@ module smear_engine
   localparam int UNIT_COUNT = UNITS[MULTIPLIERS];
   localparam bit DRAIN = LAG[MULTIPLIERS] != 0;
   localparam logic [15:0] WEIGHT_MAX = 16'h4000;
+  localparam logic [PORT_TABLE_BITS-1:0] PORT_TABLE = (MULTIPLIERS == 2) ? PORT_TABLE_2
+                                                    : ((MULTIPLIERS == 3) ? PORT_TABLE_3 : PORT_TABLE_4);
+  localparam logic [PORT_COUNT_BITS-1:0] PORT_COUNT = (MULTIPLIERS == 2) ? PORT_COUNT_2
+                                                    : ((MULTIPLIERS == 3) ? PORT_COUNT_3 : PORT_COUNT_4);
 
   // weight, clamped, and a third of it
   logic [15:0] rho;
@@ -111,7 +115,7 @@ module smear_engine
   logic stage_site_valid;
   logic wait_site_valid;
   logic emit_site_valid;
-  logic [1:0] out_full;
+  logic [3:0] out_full;
 
   // operand store
   logic [63:0] stage_data;
@@ -226,7 +230,7 @@ module smear_engine
   logic [31:0] sources [SOURCE_COUNT];
   logic [31:0] bank_words [MULTIPLIERS][BANK];
   logic [31:0] sums [36];
-  logic [15:0] coefficients [2][6];
+  logic [15:0] coefficients [4][6];
 
   for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_bank_source
     for (genvar word = 0; word < BANK; word++) begin : g_word
@@ -241,7 +245,7 @@ module smear_engine
   for (genvar index = 0; index < 36; index++) begin : g_sum_source
     assign sources[SUM_BASE[MULTIPLIERS] + index] = sums[index];
   end
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_coefficient_source
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_coefficient_source
     for (genvar index = 0; index < 3; index++) begin : g_index
       assign sources[COEFFICIENT_BASE[MULTIPLIERS] + 3*buffer + index] =
         {coefficients[buffer][2*index+1], coefficients[buffer][2*index]};
@@ -267,17 +271,31 @@ module smear_engine
     logic [DEST_BITS-1:0] write_dest;
     logic [31:0] write_value;
 
+    localparam int COUNT_A = int'(PORT_COUNT[16*lane +: 8]);
+    localparam int COUNT_B = int'(PORT_COUNT[16*lane + 8 +: 8]);
+
+    logic [31:0] inputs_a [COUNT_A];
+    logic [31:0] inputs_b [COUNT_B];
+
     always_comb begin
       issue = rom_q.lanes[lane];
       issue.valid = rom_q.lanes[lane].valid && advance;
+    end
+
+    // each port reaches only the sources that the program gives it
+    for (genvar index = 0; index < COUNT_A; index++) begin : g_input_a
+      assign inputs_a[index] = sources[PORT_TABLE[SOURCE_INDEX_BITS*(2*lane*PORT_WIDTH + index) +: SOURCE_INDEX_BITS]];
+    end
+    for (genvar index = 0; index < COUNT_B; index++) begin : g_input_b
+      assign inputs_b[index] = sources[PORT_TABLE[SOURCE_INDEX_BITS*((2*lane+1)*PORT_WIDTH + index) +: SOURCE_INDEX_BITS]];
     end
 
     product_lane u_lane (
       .clk(clk),
       .rst_n(rst_n),
       .issue(issue),
-      .operand_a(sources[issue.a]),
-      .operand_b(sources[issue.b]),
+      .operand_a(inputs_a[issue.a]),
+      .operand_b(inputs_b[issue.b]),
       .write_valid(write_valid),
       .write_dest(write_dest),
       .write_value(write_value),
@@ -363,14 +381,13 @@ module smear_engine
     .sums(sums)
   );
 
-  // result slots, filled by the lanes and released by the result port
-  logic [31:0] out_words [2][6];
-  logic [7:0] out_site [2];
-  logic [1:0] out_direction [2];
-  logic read_slot;
+  // result slots, one a direction, filled by the lanes and released by the result port
+  logic [31:0] out_words [4][6];
+  logic [7:0] out_site [4];
+  logic [1:0] read_slot;
   logic emit_now;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_out_slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_out_slot
     for (genvar word = 0; word < 6; word++) begin : g_word
       logic word_clock;
 
@@ -393,65 +410,70 @@ module smear_engine
   always_ff @(posedge clk) begin
     if (emit_now) begin
       out_site[rom_q.control.emit_slot] <= rom_q.control.emit_previous ? previous_site : current_site;
-      out_direction[rom_q.control.emit_slot] <= rom_q.control.emit_direction;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_full <= '0;
-      read_slot <= 1'b0;
+      read_slot <= '0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (emit_now && (rom_q.control.emit_slot == 1'(slot))) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (emit_now && (rom_q.control.emit_slot == 2'(slot))) begin
           out_full[slot] <= 1'b1;
-        end else if (result_valid && result_ready && (read_slot == 1'(slot))) begin
+        end else if (result_valid && result_ready && (read_slot == 2'(slot))) begin
           out_full[slot] <= 1'b0;
         end
       end
       if (result_valid && result_ready) begin
-        read_slot <= !read_slot;
+        read_slot <= read_slot + 2'd1;
       end
     end
   end
 
   assign result_valid = out_full[read_slot];
   assign result_site = out_site[read_slot];
-  assign result_direction = out_direction[read_slot];
+  assign result_direction = read_slot;
   for (genvar word = 0; word < 6; word++) begin : g_result_word
     assign result_link[32*word +: 32] = out_words[read_slot][word];
   end
 
-  // coefficient units and their inputs
-  logic [15:0] unit_inputs [UNIT_COUNT][4];
+  // coefficient inputs of every link, and the units
+  logic [15:0] link_inputs [4][6];
   logic [UNIT_COUNT-1:0] unit_start;
   logic [UNIT_COUNT-1:0] unit_out_valid;
   logic [2:0] unit_out_index [UNIT_COUNT];
   logic [15:0] unit_out_value [UNIT_COUNT];
-  logic [UNIT_COUNT-1:0] unit_buffer;
-  logic single_parity;
+  logic [1:0] unit_link [UNIT_COUNT];
 
-  for (genvar unit = 0; unit < UNIT_COUNT; unit++) begin : g_unit
-    logic signed [17:0] c1_sum;
-
-    for (genvar index = 0; index < 4; index++) begin : g_input
+  for (genvar link = 0; link < 4; link++) begin : g_link_input
+    for (genvar index = 0; index < 6; index++) begin : g_input
       logic input_clock;
 
       clock_gate u_gate (
         .clk(clk),
-        .enable(input_valid && (input_index == 6'(4*unit + index))),
+        .enable(input_valid && (input_index == 6'(8*link + index))),
         .test_enable(scan_en),
         .gated_clk(input_clock)
       );
 
       always_ff @(posedge input_clock) begin
-        unit_inputs[unit][index] <= input_value;
+        link_inputs[link][index] <= input_value;
       end
     end
+  end
 
+  for (genvar unit = 0; unit < UNIT_COUNT; unit++) begin : g_unit
+    logic [1:0] link;
+    logic signed [17:0] c1_sum;
+    logic signed [17:0] trace3;
+
+    assign link = rom_q.control.start_link;
     assign unit_start[unit] = advance && rom_q.control.start_valid && (rom_q.control.start_unit == 1'(unit));
-    assign c1_sum = 18'(signed'(unit_inputs[unit][0])) + 18'(signed'(unit_inputs[unit][1]))
-                    + 18'(signed'(unit_inputs[unit][2]));
+    assign c1_sum = 18'(signed'(link_inputs[link][0])) + 18'(signed'(link_inputs[link][1]))
+                    + 18'(signed'(link_inputs[link][2]));
+    assign trace3 = 18'(signed'(link_inputs[link][3])) + 18'(signed'(link_inputs[link][4]))
+                    + 18'(signed'(link_inputs[link][5]));
 
     coefficient_unit u_unit (
       .clk(clk),
@@ -459,33 +481,21 @@ module smear_engine
       .scan_en(scan_en),
       .start(unit_start[unit]),
       .c1_sum(c1_sum),
-      .trace3(unit_inputs[unit][3]),
+      .trace3(trace3),
       .out_valid(unit_out_valid[unit]),
       .out_index(unit_out_index[unit]),
       .out_value(unit_out_value[unit])
     );
 
-    // with one unit the two coefficient buffers alternate by link
-    if (UNIT_COUNT == 1) begin : g_alternate
-      always_ff @(posedge clk) begin
-        if (unit_start[unit]) begin
-          unit_buffer[unit] <= single_parity;
-        end
+    // the unit writes the coefficient buffer of the link that it started
+    always_ff @(posedge clk) begin
+      if (unit_start[unit]) begin
+        unit_link[unit] <= link;
       end
-    end else begin : g_fixed
-      assign unit_buffer[unit] = 1'(unit);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      single_parity <= 1'b0;
-    end else if (unit_start[0]) begin
-      single_parity <= !single_parity;
-    end
-  end
-
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_coefficient_buffer
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : g_coefficient_buffer
     for (genvar index = 0; index < 6; index++) begin : g_index
       logic write;
       logic [15:0] value;
@@ -495,7 +505,7 @@ module smear_engine
         write = 1'b0;
         value = '0;
         for (int unit = 0; unit < UNIT_COUNT; unit++) begin
-          if (unit_out_valid[unit] && (unit_buffer[unit] == 1'(buffer)) && (unit_out_index[unit] == 3'(index))) begin
+          if (unit_out_valid[unit] && (unit_link[unit] == 2'(buffer)) && (unit_out_index[unit] == 3'(index))) begin
             write = 1'b1;
             value = unit_out_value[unit];
           end

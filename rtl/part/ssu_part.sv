@@ -3,7 +3,7 @@
 module ssu_part
   import ssu_pkg::*;
 #(
-  parameter int MULTIPLIERS = 4
+  parameter int MULTIPLIERS = 2
 ) (
   input  logic core_clk,
   input  logic part_rst_n,

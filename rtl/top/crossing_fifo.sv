@@ -121,8 +121,11 @@ module crossing_fifo #(
   end
 
   // Read pointer
+  // Stop popping from the edge on which the reset is first seen, not one
+  // edge later, so the output register never takes a packet from a FIFO
+  // that is being cleared.
   assign read_empty = read_gray == write_gray_synced;
-  assign read_valid = read_active & ~read_empty;
+  assign read_valid = read_active & read_reset_n & ~read_empty;
   assign pop = read_valid & read_ready;
   assign read_binary_next = read_binary + 1'b1;
   assign read_data = storage[read_binary[ADDRESS_BITS-1:0]];
