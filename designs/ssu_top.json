@@ -89,16 +89,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +multipliers=2",
       "+test=small +case=small_2222",
       "+test=span",
       "+test=multi",
-      "+test=config",
       "+test=backpressure",
       "+test=resets +kind=core",
       "+test=resets +kind=fabric",
       "+test=resets +kind=both",
-      "+test=resets +kind=phase"
+      "+test=resets +kind=phase",
+      "+test=config",
+      "+test=workload +multipliers=2"
     ],
     "timescale": "1ns/1ps"
   },
