@@ -72,8 +72,8 @@ package ssu_pkg;
     logic [1:0] direction;
   } wb_tag_t;
 
-  localparam int HALO_TAG_BITS = $bits(halo_tag_t);
-  localparam int IN_TAG_BITS = $bits(in_tag_t);
-  localparam int WB_TAG_BITS = $bits(wb_tag_t);
+  localparam int HALO_TAG_BITS = 28;
+  localparam int IN_TAG_BITS = 18;
+  localparam int WB_TAG_BITS = 10;
 
 endpackage

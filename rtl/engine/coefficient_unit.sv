@@ -123,9 +123,13 @@ module coefficient_unit
       .gated_clk(register_clock)
     );
 
+    logic signed [29:0] register_q;
+
     always_ff @(posedge register_clock) begin
-      multiplier_registers[index] <= product;
+      register_q <= product;
     end
+
+    assign multiplier_registers[index] = register_q;
   end
 
   // square root, reciprocal and CORDIC
@@ -205,15 +209,19 @@ module coefficient_unit
       .gated_clk(register_clock)
     );
 
+    logic signed [29:0] register_q;
+
     always_ff @(posedge register_clock) begin
       if (start && (index == 0)) begin
-        other_registers[index] <= 30'(c1_sum) <<< (FRAC - 13);
+        register_q <= 30'(c1_sum) <<< (FRAC - 13);
       end else if (start && (index == 1)) begin
-        other_registers[index] <= 30'(trace3) <<< (FRAC - 12);
+        register_q <= 30'(trace3) <<< (FRAC - 12);
       end else begin
-        other_registers[index] <= other_value;
+        register_q <= other_value;
       end
     end
+
+    assign other_registers[index] = register_q;
   end
 
   // flags for the branch and the sign of c0

@@ -27,9 +27,13 @@ module operand_store (
       .gated_clk(slot_clock)
     );
 
+    logic [191:0] link_q;
+
     always_ff @(posedge slot_clock) begin
-      links[slot] <= write_link;
+      link_q <= write_link;
     end
+
+    assign links[slot] = link_q;
   end
 
   assign selected = links[read_slot];

@@ -219,10 +219,14 @@ module smear_engine
         .gated_clk(beat_clock)
       );
 
+      logic [63:0] beat_q;
+
       always_ff @(posedge beat_clock) begin
-        region_words[region][2*beat] <= stage_data[31:0];
-        region_words[region][2*beat+1] <= stage_data[63:32];
+        beat_q <= stage_data;
       end
+
+      assign region_words[region][2*beat] = beat_q[31:0];
+      assign region_words[region][2*beat+1] = beat_q[63:32];
     end
   end
 
@@ -317,9 +321,13 @@ module smear_engine
         .gated_clk(word_clock)
       );
 
+      logic [31:0] word_q;
+
       always_ff @(posedge word_clock) begin
-        bank_words[lane][word] <= write_value;
+        word_q <= write_value;
       end
+
+      assign bank_words[lane][word] = word_q;
     end
   end
 
@@ -399,9 +407,13 @@ module smear_engine
         .gated_clk(word_clock)
       );
 
+      logic [31:0] word_q;
+
       always_ff @(posedge word_clock) begin
-        out_words[slot][word] <= out_value;
+        word_q <= out_value;
       end
+
+      assign out_words[slot][word] = word_q;
     end
   end
 
@@ -457,9 +469,13 @@ module smear_engine
         .gated_clk(input_clock)
       );
 
+      logic [15:0] input_q;
+
       always_ff @(posedge input_clock) begin
-        link_inputs[link][index] <= input_value;
+        input_q <= input_value;
       end
+
+      assign link_inputs[link][index] = input_q;
     end
   end
 
@@ -519,9 +535,13 @@ module smear_engine
         .gated_clk(coefficient_clock)
       );
 
+      logic [15:0] coefficient_q;
+
       always_ff @(posedge coefficient_clock) begin
-        coefficients[buffer][index] <= value;
+        coefficient_q <= value;
       end
+
+      assign coefficients[buffer][index] = coefficient_q;
     end
   end
 

@@ -71,10 +71,16 @@ module staple_sums (
       .gated_clk(word_clock)
     );
 
+    logic signed [17:0] re_q;
+    logic signed [17:0] im_q;
+
     always_ff @(posedge word_clock) begin
-      stored_re[index] <= final_re;
-      stored_im[index] <= final_im;
+      re_q <= final_re;
+      im_q <= final_im;
     end
+
+    assign stored_re[index] = re_q;
+    assign stored_im[index] = im_q;
 
     assign sums[index] = {stored_im[index][15:0], stored_re[index][15:0]};
   end
