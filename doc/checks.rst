@@ -1,0 +1,310 @@
+Project checks
+==============
+
+Avellino-SSU is built as six copies of the hardened partition ``ssu_part`` under
+the top ``ssu_top``. The sign-off command judges each level on its own, and it
+does not trace scan chains, time the two levels flat, split the clock insertion
+between the top's trunk and the partitions' trees, or hold the flow's own
+figures (utilization, channels, layer RC, stage margins) to their targets.
+The checks described here cover exactly those points. Each one prints its
+progress, ends with a ``PASS`` or ``FAIL`` line and exits with 1 on a failure.
+A missing input, a report that cannot be read and a time-out are failures.
+
+Running the checks
+------------------
+
+You run the checks from the repository root once the flow has built the level.
+Output goes to ``build/checks``, and the router's sessions keep their full log
+there while only the check's own lines reach the terminal.
+
+.. code-block:: sh
+
+   make checks-part        # every check on the partition
+   make checks-top         # every check on the top with its six partitions
+   make check-xprop        # four-state reset simulation of the RTL
+   make check-margins      # both levels, table in build/checks/margins.txt
+
+The checks use four threads (``CHECK_THREADS``). The simulator is reached
+through ``SIM_RUN`` and the router through ``PNR_RUN``, both set in
+``tools/tools.mk``. The scripts add the file list (``-f``) and the top
+(``--top``) to ``SIM_RUN``.
+
+The checks read these files of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Partition
+     - Top
+   * - Final netlist
+     - ``build/ssu_part/ssu_part.v``
+     - ``build/ssu_top/ssu_top.v``
+   * - Final parasitics
+     - ``build/ssu_part/ssu_part.spef``
+     - ``build/ssu_top/ssu_top.spef``
+   * - Routed layout
+     - ``build/ssu_part/route.odb``, ``route.def``
+     - ``build/ssu_top/route.odb``, ``route.def``
+   * - Final layout
+     - ``build/ssu_part/final.def``
+     - ``build/ssu_top/final.def``
+   * - Stage records
+     - ``build/ssu_part/<stage>.json``
+     - ``build/ssu_top/<stage>.json``
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Limit
+   * - Scan shift
+     - ``check-scan-part``, ``check-scan-top``
+     - every chain delivers its pattern after exactly its length, with the
+       traced polarity and no unknown bit
+   * - Reset unknowns
+     - ``check-xprop``
+     - no control output unknown after the reset pins rise
+   * - Flat timing
+     - ``check-timing-part``, ``check-timing-top``
+     - setup slack at SS and hold slack at SS and FF not negative, in the
+       ``func`` and ``shift`` modes
+   * - Clock insertion
+     - ``check-clock-part``, ``check-clock-top``
+     - 650 ps from ``core_clk`` to any register or SRAM clock pin, 330 ps to a
+       partition's pin, 300 ps from that pin into the partition, 120 ps skew
+   * - Floorplan
+     - ``check-floorplan-part``, ``check-floorplan-top``
+     - partition utilization 62% (within 4 points), channels at most 12 um,
+       SLVT at most 32% of cells at each level
+   * - Layer RC
+     - ``check-rc-part``, ``check-rc-top``
+     - estimated total net capacitance within 5% of extraction, worst 100
+       setup endpoints within 15 ps
+   * - Stage margins
+     - ``check-margins``
+     - setup WNS at least 70 ps after synthesis and placement, 35 ps after
+       the clock tree, 0 ps after routing
+
+Scan shift
+----------
+
+``scripts/checks/scan_shift.py`` reads the final netlist (at the top, the top's
+netlist followed by the partition's) and follows each chain from
+``scan_in[N]`` through the ``SI`` pins and ``QN`` outputs of the scan flops,
+and through any buffers and inverters between them, until it reaches
+``scan_out[N]``. Because the SDFH flop has only ``QN``, every flop inverts the
+data, so a chain of odd length with no inverters arrives inverted. A flop
+that lies on no chain, a chain that forks or loops, and a chain that never
+reaches its output are failures before any simulation.
+
+The testbench ``tests/scan/scan_tb.sv`` then holds ``scan_en`` and
+``scan_mode`` at 1 and the resets inactive, clocks every scan clock at 10 ns,
+and shifts a pseudo-random word through all chains at once for the longest
+chain's length plus 96 cycles. Each bit that leaves a chain is compared with
+the bit sent that chain's length earlier, inverted where the trace says so.
+The chain table and the instance are written to ``scan_chains.svh`` at run
+time.
+
+The kit ships cell models only for the RVT cells (``_R``), while the netlist
+uses ``_L`` and ``_SL`` cells. The script therefore writes a wrapper for each
+cell that the netlist uses into the build folder, with the ``_R`` model inside,
+and empty modules for taps and fill. SRAMs are stubbed from their LEF pins,
+since they take no part in shifting.
+
+Reset unknowns
+--------------
+
+``tests/xprop/xprop_tb.sv`` simulates the RTL of ``ssu_top`` with its six
+partitions in four states. Both reset pins are held low for the minimum of
+16 ns, then released. From that point on, every control output is sampled on
+each falling ``core_clk`` edge, while the fabric reset alone and then the core
+reset alone are pulsed for 16 ns, 1 us apart. All data inputs are held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs sampled
+   * - ``ssu_top``
+     - ``fab_in_ready``, ``fab_out_valid``, ``seq_sweep_done``, ``seq_busy``,
+       ``seq_error``, ``seq_status``
+   * - each ``u_partN``
+     - ``ctl_loaded``, ``ctl_done``, ``ctl_busy``, ``ctl_status``,
+       ``xb_req_out_valid``, ``xb_req_in_ready``, ``xb_rsp_out_valid``,
+       ``xb_in_ready``, ``xb_wb_out_valid``
+
+Flat timing and clock insertion
+-------------------------------
+
+``scripts/checks/open_flat.tcl`` reads the kit, the partition's final netlist
+and, at the top, the top's final netlist linked with its hierarchy. It reads
+the top's SPEF and the partition's SPEF once for each copy with
+``read_spef -path u_partN``, then the SDC of the mode with the built tree and
+propagated clocks. The partition's SDC and the partition's parasitics are used
+when the partition is checked alone.
+
+``flat_timing.tcl`` reports WNS and TNS for setup at SS and for hold at SS and
+FF, and writes the worst setup path to
+``build/checks/flat_<level>_<mode>.paths.rpt``. A driver that the SPEF covers
+only in part fails the check, because the SPEF then belongs to another
+netlist.
+
+``clock_tree.tcl`` takes the late arrival at SS at every register and SRAM
+clock pin on ``core_clk``. A partition's entry is the cell input on its
+``core_clk`` port, found in the partition's netlist. The trunk is the arrival
+at that entry, the partition tree is the arrival at a sink minus its
+partition's entry, and the skew is the spread of late arrivals over every sink
+of the design. Clock gate pins are not sinks.
+
+Floorplan
+---------
+
+``scripts/checks/floorplan_figures.py`` runs ``scripts/check_floorplan.py`` on
+the partition's final layout, which judges utilization, keep-outs, pin sides,
+pin layers, macro orientation, routing layers and the chains. Utilization is
+the standard-cell area with taps and without fill over the core area outside
+the macros. The script then counts SLVT cells among all cells but macros and
+fill.
+
+At the top it reads the partition abstract that the top was placed with
+(``TOP_PART_LEF``), and measures the channel between neighbours in each row,
+the cells inside a channel, the orientation of each row (``R0`` south, ``MX``
+north), that every signal pin is on the south edge, that the fabric,
+sequencer and scan pins lie below ``u_part1``, and that ``core_clk`` enters
+below ``u_part0``.
+
+Layer RC
+--------
+
+``scripts/checks/rc_correlation.tcl`` opens the routed layout as the flow
+does, so the flow's own ``set_layer_rc`` and ``set_wire_rc`` apply. It sums
+wire and pin capacitance over all nets from the placement estimate, then
+extracts with the kit's OpenRCX rules and sums again. It compares the setup
+slack of the 100 worst endpoints under extraction with their slack under the
+estimate and lists each pair in ``build/checks/rc/<level>.slack.txt``.
+
+``scripts/checks/fit_layer_rc.py`` fits the resistance and capacitance per um
+of each routing layer to that extraction by least squares over every routed
+net, after taking off the vias at their present resistance. A layer that
+carries under 1% of the wire keeps its present values. ``make rc-fit-part``
+writes ``flow/rc/part.tcl`` (and ``rc-fit-top`` the top's), which the flow
+sources before routing. To judge a fit before the flow takes it up, you run
+``make check-rc-part RC_TRIAL=flow/rc/part.tcl``.
+
+The file also gives the length-weighted mean of the routed layers as a
+comment. The placement estimate prices every signal net on ``M3``, while most
+long nets are routed on ``M5`` and ``M6`` at about two thirds of its
+resistance, so the estimate is pessimistic on long nets whatever the per-layer
+values are.
+
+Stage margins
+-------------
+
+``scripts/checks/stage_margins.py`` reads ``setup_wns_ps`` from each stage's
+record and compares it with the margin held in ``flow/settings.tcl``.
+Synthesis writes no record, so its netlist is judged by ``floorplan.json``,
+which times it after the scan flops are swapped in and before any placement.
+The routing record is timed with extracted parasitics. The table goes to
+``build/checks/margins_<level>.txt`` and both levels to
+``build/checks/margins.txt``.
+
+Results on the present layouts
+------------------------------
+
+The partition figures come from its routed layout of the present RTL
+(17,600 cells, against about 50,000 planned), timed with the present SDC. The
+top is not routed yet, so its checks have only been run on the placed top
+with the routed partition inside, which shows that they read the hierarchy but
+gives no figure to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Result
+   * - Scan shift
+     - 8 chains of 466 and 467 flops, 3,735 flops in all, 96 bits each
+     - PASS
+   * - Reset unknowns
+     - 4,394 samples of 109 control bits, none unknown
+     - PASS
+   * - Flat timing, ``func``
+     - setup 48.7 ps at SS, hold -13.4 ps at SS and -15.4 ps at FF
+     - FAIL
+   * - Flat timing, ``shift``
+     - hold -12.3 ps at SS and -14.9 ps at FF
+     - FAIL
+   * - Clock insertion
+     - 170 to 213 ps from the pin, 206 ps inside the partition, skew 42.5 ps
+     - PASS
+   * - Floorplan
+     - utilization 16.9%, SLVT 2.5%, every pin and macro in place
+     - FAIL
+   * - Layer RC, flow values
+     - capacitance -6.8%, slack 16.7 ps apart
+     - FAIL
+   * - Layer RC, fitted values
+     - capacitance -0.8%, slack 22.0 ps apart
+     - FAIL
+
+The fit brings the capacitance within its limit. The slack stays apart on
+long nets to the ports, which the estimate times on ``M3`` and the router lays
+on ``M5`` and ``M6``.
+
+Seen to fail
+------------
+
+Each check was run once on an input that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Scan shift
+     - partition netlist with ``SE`` of one flop in chain 4 tied to 0
+     - chain 4 failed with 96 of 96 bits unknown
+   * - Reset unknowns
+     - ``sweep_control`` with the reset of ``ctl_busy`` and ``ctl_done``
+       removed
+     - 12 partition outputs unknown from 16.56 ns
+   * - Flat timing
+     - placed top without a clock tree or top SPEF
+     - setup -317 ps, hold -440 ps at SS
+   * - Clock insertion
+     - placed top without a clock tree
+     - 687 ps insertion, 372 ps skew
+   * - Floorplan
+     - the partition of the present RTL, and the top measured against the
+       routed partition abstract
+     - utilization 16.9%, channels 12.096 um
+   * - Layer RC
+     - the flow's present layer RC on the routed partition
+     - capacitance -7.0%, slack 28.4 ps apart at ``xb_rsp_out_link[32]``
+   * - Stage margins
+     - the partition run of the present RTL
+     - synthesis and placement under 70 ps
+
+What the checks leave out
+-------------------------
+
+* Extraction is the router's ``extract_parasitics`` with the kit's OpenRCX
+  rules. It has not been compared with another extractor.
+* Skew is the spread of late arrivals at SS. It carries no OCV or
+  reconvergence credit, and clock gate pins are not counted as sinks.
+* The reset simulation holds every data input at 0 and sends no packet, so it
+  shows only that reset leaves no unknown control state.
+* The scan simulation stubs the SRAMs and clocks both domains on the same
+  edges. It proves the chains shift, not that capture works.
+* A driver without parasitics that has no load is only counted, not failed.
+* The scan simulation of the placed top (127,000 cells, 56 chains up to 1,491
+  flops) did not end within 45 minutes, while the partition takes about
+  10 seconds. ``SCAN_TIMEOUT`` (in seconds) sets the limit, and the top's
+  chains have so far only been traced, all 56 complete with 33,603 flops.

@@ -1,0 +1,126 @@
+# Project checks
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 4
+SCAN_TIMEOUT ?= 3600
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SRAM_LEFS := $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x256.lef
+SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+  models/fakeram7_64x256.sv
+
+# Final views of each level
+PART_FINAL_NETLIST ?= $(BUILD)/ssu_part/ssu_part.v
+PART_FINAL_SPEF ?= $(BUILD)/ssu_part/ssu_part.spef
+TOP_FINAL_NETLIST ?= $(BUILD)/ssu_top/ssu_top.v
+TOP_FINAL_SPEF ?= $(BUILD)/ssu_top/ssu_top.spef
+
+# Show a check's own lines from its log and keep its exit status
+# The router's session prints thousands of lines, so the log keeps them
+# and only the check's progress reaches the terminal.
+define check_log
+	@mkdir -p $(CHECKS)
+	@$(1) > $(CHECKS)/$(2).log 2>&1; status=$$?; \
+	  grep -E "^(check|clock|timing|rc|Error|\[ERROR)" $(CHECKS)/$(2).log; \
+	  echo "$(2): exit $$status, log in $(CHECKS)/$(2).log"; exit $$status
+endef
+
+FLAT_ENV = FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS) PART_NETLIST=$(PART_FINAL_NETLIST) PART_SPEF=$(PART_FINAL_SPEF) \
+  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF)
+
+.PHONY: checks checks-part checks-top check-xprop check-scan-part check-scan-top check-clock-part check-clock-top \
+  check-timing-part check-timing-top check-timing-part-func check-timing-part-shift check-timing-top-func \
+  check-timing-top-shift check-rc-part check-rc-top rc-fit-part rc-fit-top \
+  check-floorplan-part check-floorplan-top check-margins check-margins-part check-margins-top
+
+checks: checks-part checks-top check-xprop
+checks-part: check-scan-part check-clock-part check-timing-part check-rc-part check-floorplan-part check-margins-part
+checks-top: check-scan-top check-clock-top check-timing-top check-rc-top check-floorplan-top check-margins-top
+
+check-%: THREADS = $(CHECK_THREADS)
+
+# Simulator command
+# The scripts add the file list and the top to SIM_RUN from tools/tools.mk.
+SIM_CHECK = $(if $(SIM_RUN),$(SIM_RUN),$(error SIM_RUN is not set in tools/tools.mk))
+
+# Four-state reset simulation
+check-xprop:
+	SIM_RUN='$(SIM_CHECK)' python3 scripts/checks/xprop_reset.py --rtl rtl/common rtl/memory rtl/engine rtl/part rtl/top \
+	  --models $(SRAM_MODELS) --testbench tests/xprop/xprop_tb.sv --work $(CHECKS)/xprop
+
+# Scan shift through every chain
+check-scan-part:
+	SIM_RUN='$(SIM_CHECK)' python3 scripts/checks/scan_shift.py --netlist $(PART_FINAL_NETLIST) --top ssu_part \
+	  --chains 8 --clocks core_clk --models $(KIT_MODELS) --lef $(SRAM_LEFS) \
+	  --testbench tests/scan/scan_tb.sv --work $(CHECKS)/scan/part --timeout $(SCAN_TIMEOUT)
+
+check-scan-top:
+	SIM_RUN='$(SIM_CHECK)' python3 scripts/checks/scan_shift.py --netlist $(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST) \
+	  --top ssu_top --chains 56 --clocks core_clk fabric_clk --models $(KIT_MODELS) --lef $(SRAM_LEFS) \
+	  --testbench tests/scan/scan_tb.sv --work $(CHECKS)/scan/top --timeout $(SCAN_TIMEOUT)
+
+# Clock insertion and skew at the slow corner
+check-clock-part:
+	$(call check_log,$(FLAT_ENV) LEVEL=part CORNERS=ss SDC=$(PART_SDC) $(PNR_RUN) scripts/checks/clock_tree.tcl,clock_part)
+
+check-clock-top:
+	$(call check_log,$(FLAT_ENV) LEVEL=top CORNERS=ss SDC=$(TOP_SDC) $(PNR_RUN) scripts/checks/clock_tree.tcl,clock_top)
+
+# Flat timing in both modes
+check-timing-part: check-timing-part-func check-timing-part-shift
+check-timing-top: check-timing-top-func check-timing-top-shift
+
+check-timing-part-func check-timing-part-shift: check-timing-part-%:
+	$(call check_log,$(FLAT_ENV) LEVEL=part CORNERS="ss ff" MODE=$* \
+	  SDC=$(if $(filter shift,$*),$(PART_SHIFT_SDC),$(PART_SDC)) $(PNR_RUN) scripts/checks/flat_timing.tcl,timing_part_$*)
+
+check-timing-top-func check-timing-top-shift: check-timing-top-%:
+	$(call check_log,$(FLAT_ENV) LEVEL=top CORNERS="ss ff" MODE=$* \
+	  SDC=$(if $(filter shift,$*),$(TOP_SHIFT_SDC),$(TOP_SDC)) $(PNR_RUN) scripts/checks/flat_timing.tcl,timing_top_$*)
+
+# Estimated against extracted parasitics on the routed layout
+# RC_TRIAL names a fitted file to try before the flow sources it.
+check-rc-part:
+	@mkdir -p $(CHECKS)/rc
+	$(call check_log,cd $(CHECKS)/rc && $(PART_ENV) FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS)/rc CHECK_THREADS=$(CHECK_THREADS) \
+	  RESULTS=$(CHECKS)/rc STAGE=route STAGE_IN=$(PART)/route.odb RC_TRIAL=$(RC_TRIAL) \
+	  $(PNR_RUN) $(ROOT)/scripts/checks/rc_correlation.tcl,rc_part)
+
+check-rc-top:
+	@mkdir -p $(CHECKS)/rc
+	$(call check_log,cd $(CHECKS)/rc && $(TOP_ENV) FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS)/rc CHECK_THREADS=$(CHECK_THREADS) \
+	  RESULTS=$(CHECKS)/rc STAGE=route STAGE_IN=$(TOP)/route.odb RC_TRIAL=$(RC_TRIAL) \
+	  $(PNR_RUN) $(ROOT)/scripts/checks/rc_correlation.tcl,rc_top)
+
+# Fit per-layer R and C to the extraction that check-rc wrote
+rc-fit-part:
+	python3 scripts/checks/fit_layer_rc.py --def $(PART)/route.def --spef $(CHECKS)/rc/part.spef \
+	  --present $(TECH_DIR)/layer_rc.tcl --level part --out flow/rc/part.tcl
+
+rc-fit-top:
+	python3 scripts/checks/fit_layer_rc.py --def $(TOP)/route.def --spef $(CHECKS)/rc/top.spef \
+	  --present $(TECH_DIR)/layer_rc.tcl --level top --out flow/rc/top.tcl
+
+# Utilization, SLVT share, channels, pins and macros
+check-floorplan-part:
+	python3 scripts/checks/floorplan_figures.py --def $(PART)/final.def --level part \
+	  --settings $(FLOW_SETTINGS) --tech $(TECH_TCL)
+
+check-floorplan-top:
+	python3 scripts/checks/floorplan_figures.py --def $(TOP)/final.def --level top \
+	  --settings $(FLOW_SETTINGS) $(TOP_SETTINGS) --tech $(TECH_TCL) --part-lef $(TOP_PART_LEF)
+
+# Stage margins of the last run
+check-margins: check-margins-part check-margins-top
+	cat $(CHECKS)/margins_part.txt $(CHECKS)/margins_top.txt > $(CHECKS)/margins.txt
+
+check-margins-part:
+	python3 scripts/checks/stage_margins.py --level part --results $(PART) --settings $(FLOW_SETTINGS) \
+	  --out $(CHECKS)/margins_part.txt
+
+check-margins-top:
+	python3 scripts/checks/stage_margins.py --level top --results $(TOP) --settings $(FLOW_SETTINGS) $(TOP_SETTINGS) \
+	  --out $(CHECKS)/margins_top.txt
+
+clean::
+	rm -rf $(CHECKS)
