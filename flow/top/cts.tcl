@@ -1,0 +1,39 @@
+# Top clock tree
+
+source $::env(FLOW_ROOT)/flow/common/open.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Lay the trunk and build the trees
+set cts_args {}
+if {[info exists tool_cts_args]} {
+  set cts_args $tool_cts_args
+}
+source $flow_dir/top/clock_report.tcl
+source $flow_dir/top/clock_trunk.tcl
+
+# Time the port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_report $results/$stage.clocks.rpt
+
+# Repair setup and hold with the stage margins
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+source $flow_dir/common/report.tcl
+clock_report $results/$stage.clocks.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $results/$stage.hold.rpt
+stage_report $stage
+
+# Save
+write_db $results/$stage.odb
+write_def $results/$stage.def
+write_verilog $results/$stage.v

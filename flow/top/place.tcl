@@ -1,0 +1,62 @@
+# Top placement
+
+source $::env(FLOW_ROOT)/flow/common/open.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the spine
+set spine_low 1e9
+set spine_high -1e9
+set spine_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spine_low [expr {min($spine_low, double([$box yMin]) / $dbu)}]
+  set spine_high [expr {max($spine_high, double([$box yMax]) / $dbu)}]
+  set spine_area [expr {$spine_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+
+# Place once for the scan order
+# Routability-driven placement spreads the crossbar's switch, whose wires
+# crowd the middle of the spine at any cell density.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# Stitch the scan chains
+source $flow_dir/top/scan_stitch.tcl
+global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
+
+# Repair design rules and setup with the stage margin
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place_setup_margin
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+source $flow_dir/common/report.tcl
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $results/$stage.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/$stage.drv.rpt
+report_tns > $results/$stage.tns.rpt
+stage_report $stage
+
+# Report spine utilization
+# Cells and taps over the row area, the partitions aside.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "place: spine rows %.0f um2, cells %.0f um2, utilization %.1f%%" \
+  $spine_area $cell_area [expr {100.0 * $cell_area / $spine_area}]]
+
+# Save
+write_db $results/$stage.odb
+write_def $results/$stage.def
+write_verilog $results/$stage.v

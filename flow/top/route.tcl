@@ -1,0 +1,50 @@
+# Top routing
+
+source $::env(FLOW_ROOT)/flow/common/open.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Route globally on M2 to M7
+# Pins inside a partition's edge band sit in gcells that its abstract blocks
+# on every horizontal layer, so the global router counts a few of them over
+# capacity. It finishes anyway and leaves them to the detailed router.
+lassign $kit_signal_layers($level) bottom_layer top_layer
+lassign $kit_clock_layers($level) clock_bottom clock_top
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom-$clock_top
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
+global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt
+
+# Repair on global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $route_global_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt
+
+# Route in detail
+detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $results/$stage.drc.rpt
+check_wiring
+
+# Save before extraction, which drops the router's patches
+write_db $results/$stage.odb
+write_def $results/$stage.def
+write_verilog $results/$stage.v
+
+# Extract and time
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $results/$stage.spef
+foreach corner $stage_corners {
+  read_spef -corner $corner $results/$stage.spef
+}
+
+# Report
+source $flow_dir/top/clock_report.tcl
+source $flow_dir/common/report.tcl
+clock_report $results/$stage.clocks.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $results/$stage.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/$stage.drv.rpt
+stage_report $stage $route_setup_margin
