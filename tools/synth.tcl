@@ -39,7 +39,9 @@ set_path_margin -setup $synth_setup_margin -to [all_registers -data_pins]
 set_path_margin -setup $synth_setup_margin -to [all_outputs]
 
 # Build
-synthesize -effort $synth_effort
+# The inner stages guide the equivalence check of the flow's last netlist.
+set stages [file join [file dirname $netlist] stages]
+synthesize -effort $synth_effort -stages $stages
 write_verilog $netlist
 
 # Report

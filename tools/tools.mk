@@ -17,5 +17,14 @@ SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 export PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
 
+# Equivalence of a layout netlist with the RTL
+# The caller gives the working folder, the top, the netlist, the synthesis
+# stages, the clocks and the reset in the form NAME=LEVEL, then -- and the RTL
+# files.
+EQUIV_RUN = $(ROOT)/tools/equiv.sh
+
 # Tool versions for the run records
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version
+
+# Four-state simulation of a testbench file list
+export SIM_RUN = $(SIM) sim
