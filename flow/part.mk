@@ -1,18 +1,19 @@
 # Partition flow
 
-PART := $(BUILD)/ssu_part
+PART ?= $(BUILD)/ssu_part
 PART_SDC := $(ROOT)/constraints/ssu_part_func.sdc
 PART_SHIFT_SDC := $(ROOT)/constraints/ssu_part_shift.sdc
-PART_RTL_ALL := $(wildcard rtl/common/*.sv rtl/memory/*.sv rtl/engine/*.sv rtl/part/*.sv)
-PART_RTL := rtl/common/ssu_pkg.sv \
-  $(filter-out rtl/common/ssu_pkg.sv,$(filter %_pkg.sv,$(PART_RTL_ALL))) \
-  $(filter-out %_pkg.sv,$(PART_RTL_ALL))
+# Take the source list of the design description, packages first
+PART_DESIGN := designs/ssu_part.json
+PART_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PART_DESIGN))
 PART_NETLIST ?= $(PART)/synth/ssu_part.v
 TECH_FILES := $(TECH_DIR)/asap7.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layer_rc.tcl
-COMMON_TCL := flow/common/open.tcl flow/common/report.tcl tools/pnr_hooks.tcl $(FLOW_SETTINGS) $(PART_SDC) $(TECH_FILES)
+COMMON_TCL := flow/common/open.tcl flow/common/report.tcl tools/pnr_hooks.tcl $(FLOW_SETTINGS) $(PART_SDC) $(TECH_FILES) \
+  $(wildcard flow/rc/part.tcl)
 PART_ENV := DESIGN=ssu_part LEVEL=part RESULTS=$(PART) SDC=$(PART_SDC) SHIFT_SDC=$(PART_SHIFT_SDC)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-check part-record
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-check part-record part-equiv \
+  part-early part-gate part-ci
 part-synth: $(PART)/synth/ssu_part.v
 part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb $(PART)/place.png
@@ -21,7 +22,7 @@ part-route: $(PART)/route.odb
 part-final: $(PART)/ssu_part.gds $(PART)/ssu_part.lef $(foreach corner,ss ff tt,$(PART)/ssu_part_$(corner).lib)
 
 # Synthesis
-$(PART)/stamps/synth.sum: $(PART_RTL) tools/synth.tcl $(FLOW_SETTINGS) $(PART_SDC) $(TECH_TCL) FORCE
+$(PART)/stamps/synth.sum: $(PART_RTL) $(PART_DESIGN) tools/synth.tcl $(FLOW_SETTINGS) $(PART_SDC) $(TECH_TCL) FORCE
 	$(stamp)
 
 $(PART)/synth/ssu_part.v: $(PART)/stamps/synth.sum
@@ -53,7 +54,7 @@ $(PART)/place.png: $(PART)/place.odb flow/common/picture.tcl
 	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/common/picture.tcl > picture.log 2>&1 || (tail -20 picture.log; exit 1)
 
 # Clock tree
-$(PART)/stamps/cts.sum: flow/common/cts.tcl $(COMMON_TCL) FORCE
+$(PART)/stamps/cts.sum: flow/common/cts.tcl flow/common/scan_order.tcl $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(PART)/cts.odb: $(PART)/stamps/cts.sum $(PART)/place.odb
@@ -92,9 +93,27 @@ $(PART)/ssu_part_%.lib: $(PART)/final.odb flow/common/views.tcl
 part-check: $(PART)/place.odb
 	python3 scripts/check_floorplan.py --def $(PART)/place.def --settings $(FLOW_SETTINGS) --tech $(TECH_TCL) --level part
 
+# Constraints and taps of the placed layout
+part-early: $(PART)/place.odb
+	signoff run signoff/ssu_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ssu_part.early
+
+# Figures of the routed layout against the gate
+part-gate: $(PART)/route.odb
+	python3 scripts/flow_gate.py ssu_part --results $(PART)
+
+# Equivalence of the last routed netlist with the RTL
+PART_EQUIV_NETLIST ?= $(PART)/route.v
+part-equiv: $(PART)/route.odb
+	THREADS=$(THREADS) $(EQUIV_RUN) $(PART)/equiv ssu_part $(PART_EQUIV_NETLIST) $(PART)/synth/stages core_clk \
+	  part_rst_n=0 -- $(PART_RTL)
+
 clean::
 	rm -rf $(PART)/synth $(PART)/stamps $(PART)/*.odb $(PART)/*.def $(PART)/*.log $(PART)/*.json $(PART)/*.png \
-	  $(PART)/*.rpt $(PART)/*.v $(PART)/*.spef $(PART)/*.lef $(PART)/*.lib $(PART)/*.gds
+	  $(PART)/*.rpt $(PART)/*.v $(PART)/*.spef $(PART)/*.lef $(PART)/*.lib $(PART)/*.gds \
+	  $(PART)/equiv
+
+# Everything that CI holds the partition to
+part-ci: part-route part-early part-check part-gate part-equiv
 
 # Append the figures of the last stage to the run table
 part-record:

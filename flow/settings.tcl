@@ -20,18 +20,27 @@ set part_utilization 0.62
 set part_cell_growth 1.15
 set part_row_halo 1.0
 set part_pin_halo 2.0
-set part_escape 8.0
+set part_escape 10.0
+set part_far_halo 2.0
 set part_macro_gap 0.5
 set part_stack_gap 0.54
-# Shares of the logic width west, middle and east. The engine needs one
-# region of its own, because the SRAM columns are crossed only on M6.
-set part_region_shares {0.2 0.6 0.2}
 set part_core_margin 1.08
 set tap_distance 25
+
+# Logic regions
+# Registers under these names go to the west and east regions, whose banks
+# face them. All others, the engine among them, go to the middle.
+set part_region_members {
+  west {{u_banks.g_bank[0].} {u_banks.g_bank[1].}}
+  east {{u_banks.g_bank[3].}}
+}
+set part_region_min 12.0
 
 # Placement
 set place_setup_margin 70
 set place_density 0.70
+set place_pad_pins 8
+set place_pad_sites 1
 set scan_chains 8
 set scan_enable_driver BUFx4_ASAP7_75t_L
 
@@ -40,7 +49,17 @@ set cts_setup_margin 35
 set cts_hold_margin 15
 set cts_max_skew 40
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_sram_buffer BUFx4_ASAP7_75t_L
+# The tree is built of BUFx12 stages, whose SLVT cells count in the SLVT cap.
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+# Each SRAM hangs on the register tree by a branch of two buffers, at a point
+# chosen so that its clock pin lands within cts_sram_window of the registers'
+# median. The branch takes about cts_sram_delay, and each micron of wire to the
+# SRAM about cts_sram_wire. At most cts_sram_tries points are timed.
+set cts_sram_buffer BUFx12f_ASAP7_75t_L
+set cts_sram_delay 60
+set cts_sram_wire 0.3
+set cts_sram_window 8
+set cts_sram_tries 16
 set cts_clock_layer M5
 
 # Routing

@@ -15,7 +15,9 @@ TOP_PART_LEF ?= $(PART_VIEWS)/ssu_part.lef
 TOP_PART_LIB_SS ?= $(PART_VIEWS)/ssu_part_ss.lib
 TOP_PART_LIB_FF ?= $(PART_VIEWS)/ssu_part_ff.lib
 TOP_PART_LIB_TT ?= $(PART_VIEWS)/ssu_part_tt.lib
+TOP_PART_GDS ?= $(PART_VIEWS)/ssu_part.gds
 TOP_VIEWS := $(TOP_PART_LEF) $(TOP_PART_LIB_SS) $(TOP_PART_LIB_FF) $(TOP_PART_LIB_TT)
+TOP_POWER := signoff/ssu_top.power.toml
 
 TOP_TCL := flow/common/open.tcl flow/common/report.tcl flow/top/views.tcl $(TOP_SETTINGS) tools/pnr_hooks.tcl \
   $(FLOW_SETTINGS) $(TOP_SDC) $(TECH_TCL) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layer_rc.tcl
@@ -25,16 +27,18 @@ TOP_ENV := DESIGN=ssu_top LEVEL=top RESULTS=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(TO
   PART_LIB_TT=$(TOP_PART_LIB_TT)
 TOP_PNR_RUN = $(TOP_ENV) $(PNR_RUN)
 
-# The top's stages run on 4 threads
-$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb: THREADS := 4
+# The top's stages run on 6 threads
+$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/final.odb: THREADS := 6
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-bumps top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-early top-check top-gate \
+  top-ci top-record
 top-synth: $(TOP)/synth/ssu_top.v
 top-floorplan: $(TOP)/floorplan.odb
-top-place: $(TOP)/place.odb $(TOP)/place.png $(TOP)/bumps.toml
+top-place: $(TOP)/place.odb $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
-top-bumps: $(TOP)/bumps.toml
+top-final: $(TOP)/final.odb $(TOP)/ssu_top.gds $(TOP)/final.png
+top-bumps: $(TOP_POWER)
 
 # Synthesis with the partitions as abstracts
 $(TOP)/stamps/synth.sum: $(TOP_RTL) tools/synth.tcl $(TOP_SETTINGS) $(FLOW_SETTINGS) $(TOP_SDC) $(TECH_TCL) \
@@ -46,7 +50,7 @@ $(TOP)/synth/ssu_top.v: $(TOP)/stamps/synth.sum
 	cd $(TOP)/synth && $(TOP_ENV) SYNTH_TOP=ssu_top SYNTH_FILES="$(abspath $(TOP_RTL))" SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_BLACKBOXES=ssu_part SYNTH_NETLIST=$@ $(SYNTH_RUN) > synth.log 2>&1 || (rm -f $@; tail -20 synth.log; exit 1)
 	cp $(TOP_SDC) $(TOP)/synth/ssu_top.sdc
-	@grep -E "FLOW-040|cells$$" $(TOP)/synth/synth.log | head -3
+	@grep -E "cells$$" $(TOP)/synth/synth.log | head -3
 
 # Floorplan, partitions, grid, pins and scan flops
 $(TOP)/stamps/floorplan.sum: flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/common/scan_swap.tcl \
@@ -70,7 +74,8 @@ $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
 	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/top/picture.tcl > picture.log 2>&1 || (rm -f $@; tail -20 picture.log; exit 1)
 
 # Clock trunk and register trees
-$(TOP)/stamps/cts.sum: flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_report.tcl $(TOP_TCL) FORCE
+$(TOP)/stamps/cts.sum: flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_report.tcl flow/common/scan_order.tcl \
+  $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts.sum $(TOP)/place.odb
@@ -78,22 +83,62 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts.sum $(TOP)/place.odb
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/cts.tcl > cts.log 2>&1 || (rm -f $@; tail -20 cts.log; exit 1)
 
 # Routing on M1 to M7
-$(TOP)/stamps/route.sum: flow/top/route.tcl flow/top/clock_report.tcl $(TOP_TCL) FORCE
+$(TOP)/stamps/route.sum: flow/top/route.tcl flow/top/clock_report.tcl flow/top/clock_trim.tcl $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/route.odb: $(TOP)/stamps/route.sum $(TOP)/cts.odb
 	cd $(TOP) && STAGE=route STAGE_IN=$(TOP)/cts.odb \
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/route.tcl > route.log 2>&1 || (rm -f $@; tail -20 route.log; exit 1)
 
+# Fill, netlist and parasitics
+$(TOP)/stamps/final.sum: flow/top/final.tcl flow/top/clock_report.tcl $(TOP_TCL) FORCE
+	$(stamp)
+
+$(TOP)/final.odb: $(TOP)/stamps/final.sum $(TOP)/route.odb
+	cd $(TOP) && STAGE=final STAGE_IN=$(TOP)/route.odb \
+	  $(TOP_PNR_RUN) $(ROOT)/flow/top/final.tcl > final.log 2>&1 || (rm -f $@; tail -20 final.log; exit 1)
+
+$(TOP)/final.def $(TOP)/ssu_top.v $(TOP)/ssu_top.spef: $(TOP)/final.odb
+
+# GDS with the partition's layout and the kit's cells
+$(TOP)/ssu_top.gds: $(TOP)/final.odb flow/top/gds.py $(TOP_PART_GDS)
+	python3 flow/top/gds.py --def $(TOP)/final.def --tech $(TECH_TCL) --top ssu_top \
+	  --block ssu_part=$(TOP_PART_LEF),$(TOP_PART_GDS) --out $(TOP)/ssu_top.new.gds > $(TOP)/gds.log 2>&1 \
+	  || (rm -f $(TOP)/ssu_top.new.gds; tail -20 $(TOP)/gds.log; exit 1)
+	mv $(TOP)/ssu_top.new.gds $@
+
+# Picture of the whole die
+$(TOP)/final.png: $(TOP)/final.odb flow/top/picture.tcl
+	cd $(TOP) && QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF=$(TOP)/final.def IMAGE=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/top/picture.tcl > final_picture.log 2>&1 \
+	  || (rm -f $@; tail -20 final_picture.log; exit 1)
+
 # Constraints and taps on the placed layout
 top-early: $(TOP)/place.odb
-	signoff run signoff/ssu_top.toml --early $(TOP)/place.def
+	signoff run signoff/ssu_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/ssu_top.early
+
+# Partitions, channels, pins and SLVT share of the placed layout
+top-check: $(TOP)/place.odb
+	python3 scripts/checks/floorplan_figures.py --def $(TOP)/place.def --level top \
+	  --settings $(FLOW_SETTINGS) $(TOP_SETTINGS) --tech $(TECH_TCL) --part-lef $(TOP_PART_LEF)
+
+# Figures of the routed layout against the gate
+top-gate: $(TOP)/route.odb
+	python3 scripts/flow_gate.py ssu_top --results $(TOP)
+
+# Everything that CI holds the top to
+top-ci: top-route top-early top-check top-gate
+
+# Append the figures of the last stage to the run table
+top-record:
+	python3 flow/common/record_run.py --run $(RUN) --level ssu_top --results $(TOP)
 
 # Bump feed points for the drop analysis
-$(TOP)/bumps.toml: $(TOP)/floorplan.odb scripts/bumps.py
+# The mesh is final from the floorplan on, so its DEF gives the points.
+$(TOP_POWER): $(TOP)/floorplan.odb scripts/bumps.py
 	python3 scripts/bumps.py $(TOP)/floorplan.def --out $@ \
 	  --pitch $$(sed -n 's/^set top_bump_pitch //p' $(TOP_SETTINGS)) --pad $$(sed -n 's/^set top_bump_pad //p' $(TOP_SETTINGS))
 
 clean::
 	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.log $(TOP)/*.json $(TOP)/*.png \
-	  $(TOP)/*.rpt $(TOP)/bumps.toml
+	  $(TOP)/*.rpt $(TOP)/*.spef $(TOP)/*.gds

@@ -5,3 +5,33 @@ part_real1_routability,ssu_part,cts,-51.8,-25800.6,4.8,,,27323.7,179172
 part_real2_regions,ssu_part,cts,-13.3,-131.5,15.0,,,27056.3,175430
 top_place1,ssu_top,place,-249.5,-16340.8,13.0,,,6488.1,36950
 top_place2,ssu_top,place,-369.6,-29843.8,12.7,,,7116.9,45625
+top_route1_place,ssu_top,place,-108.0,-2066.0,12.4,,,6938.2,42160
+top_route1_cts,ssu_top,cts,-182.2,-7564.5,8.9,,,7680.9,50703
+part_trial2,ssu_part,final,49.1,0.0,8.6,0,0,2502.2,19621
+part_real3,ssu_part,route,27.7,0.0,1.6,0,1,17897.4,109477
+top_route4_place,ssu_top,place,50.9,0.0,12.4,,,7132.5,44402
+top_route4_cts,ssu_top,cts,-54.0,-117.7,9.9,,,7947.3,52858
+top_route4_route,ssu_top,route,,,,0,22,,
+top_route5_place,ssu_top,place,53.2,0.0,12.3,,,7142.6,44185
+top_route5_cts,ssu_top,cts,-6.0,-6.0,9.8,,,7997.3,52273
+top_route5_route,ssu_top,route,,,,0,43,,
+part_real4,ssu_part,route,16.9,0.0,7.9,0,0,17897.2,110684
+top_route6_place,ssu_top,place,100.4,0.0,12.7,,,7109.6,43918
+top_route6_cts,ssu_top,cts,30.6,0.0,7.8,,,7860.3,51924
+top_route6_route,ssu_top,route,,,,0,6,,
+part_real5,ssu_part,route,0.1,0.0,9.0,0,0,16998.0,96567
+part_real6,ssu_part,route,1.5,0.0,12.0,0,0,16755.5,92363
+top_real1_cts,ssu_top,cts,-67.8,-212.8,10.0,,,8243.0,56011
+top_real1_route,ssu_top,route,-57.3,-748.3,-3.5,0,7,10119.0,75950
+top_real2_cts,ssu_top,cts,-42.1,-81.4,15.0,,,8025.6,51135
+top_real2_route,ssu_top,route,-64.1,-1795.7,-6.7,0,0,10362.1,75343
+top_real3_cts,ssu_top,cts,-70.1,-294.0,9.0,,,7711.4,48661
+top_real3_route,ssu_top,route,-123.7,-14972.0,0.8,0,0,10199.3,76920
+top_real4_cts,ssu_top,cts,-24.0,-226.4,15.0,,,8025.9,51020
+top_real4_route,ssu_top,route,-108.8,-12551.5,-0.5,0,0,10200.8,77715
+top_real5_route,ssu_top,route,-53.6,-1189.3,-10.5,0,0,9658.0,61912
+top_real6_cts,ssu_top,cts,-25.5,-25.5,15.0,,,7967.9,50173
+top_real6_route,ssu_top,route,-45.2,-1639.9,2.2,0,0,9649.2,65502
+top_real7_cts,ssu_top,cts,-20.4,-25.2,15.0,,,7750.4,48774
+top_real7_route,ssu_top,route,-32.7,-202.6,-22.5,0,0,9097.6,59218
+top_real8_route,ssu_top,route,-54.4,-1047.4,-23.4,0,0,9520.8,63828

@@ -1,5 +1,5 @@
 # Top sign-off
-include = "signoff/ssu_top.limits.toml"
+include = ["signoff/ssu_top.limits.toml", "signoff/ssu_top.power.toml"]
 design = "designs/ssu_top.json"
 patience = 3
 

@@ -37,19 +37,68 @@ if {[info exists ::env(STAGE_IN)]} {
   link_design $design
 }
 
+# Read constraints, keeping the names that match nothing
+# The warnings of such names go to the stage's .sdc.rpt, and their count to
+# its figures.
+proc read_constraints {path} {
+  global results stage
+  utl::teeStringBegin
+  read_sdc $path
+  set text [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^.*WARNING.*(?:not found|does nothing).*$} $text]
+  set handle [open $results/$stage.sdc.rpt w]
+  puts $handle "$path: [llength $unmatched] warnings of names that match nothing"
+  foreach line $unmatched {
+    puts $handle $line
+  }
+  close $handle
+  set ::sdc_unmatched [llength $unmatched]
+}
+
 # Read constraints
 # clock_tree_built tells the port budgets to count from the built tree.
 set ::clock_tree_built [expr {$stage in {route final views}}]
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # Set wire parasitics
+# A level's fit to its own extraction, where there is one, replaces the kit's
+# layer values.
 source $::env(TECH_DIR)/layer_rc.tcl
+if {[file exists $flow_dir/rc/$level.tcl]} {
+  source $flow_dir/rc/$level.tcl
+}
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer $cts_clock_layer
 set_dont_use $kit_dont_use_pnr
+
+# Name the delay cells
+# Stages bar them from all repair but hold, because setup repair took them as
+# buffers on long port wires, at about 150 ps a stage.
+set delay_cells [lsearch -all -inline $kit_hold_buffers HB*]
+
+# Pad the cells with many pins
+# Rows of eight-pin and wider cells left knots of shorts that the detailed
+# router could not open, so such cells keep free sites beside them.
+set padded {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+        incr pins
+      }
+    }
+    if {[$master isCore] && $pins >= $place_pad_pins} {
+      lappend padded [$master getName]
+    }
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -masters $padded -left $place_pad_sites -right $place_pad_sites
+}
 
 # Apply tool settings
 if {[info exists ::env(PNR_HOOKS)]} {

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/open.tcl
 set block [ord::get_db_block]
+set_dont_use $delay_cells
 
 # Place once for the scan order
 global_placement -timing_driven -density $place_density -random_seed $place_seed

@@ -46,6 +46,8 @@ def main():
         overflow = "0" if not found or found[-1][1] == "all have free tracks" else found[-1][0]
         counts = re.findall(r"Number of violations = (\d+)", text)
         drc = counts[-1] if counts else ""
+    if "drc_violations" in figures:
+        drc = str(figures["drc_violations"])
 
     row = [args.run, args.level, stage, figures["setup_wns_ps"], figures["setup_tns_ps"], figures["hold_wns_ps"],
            overflow, drc, figures["cell_area_um2"], figures["cells"]]

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/open.tcl
 set block [ord::get_db_block]
+set_dont_use $delay_cells
 
 # Route globally on the level's layers
 lassign $kit_signal_layers($level) bottom_layer top_layer
@@ -14,7 +15,9 @@ global_route -congestion_report_file $results/$stage.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_global_setup_margin
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results/$stage.congestion.rpt
@@ -22,14 +25,22 @@ global_route -congestion_report_file $results/$stage.congestion.rpt
 # Route in detail
 detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer \
   -output_drc $results/$stage.drc.rpt
-check_wiring
 
 # Extract and time
+# Extraction refuses a layout with shorts. The stage then times the global
+# routes instead, so that its figures, the router's violations among them,
+# still reach the gate.
 define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $results/$stage.spef
-foreach corner $stage_corners {
-  read_spef -corner $corner $results/$stage.spef
+if {[catch {extract_parasitics -ext_model_file $kit_rcx_rules} message]} {
+  puts "route: no extraction ($message), timing on global routes"
+  estimate_parasitics -global_routing
+  set parasitics estimated
+} else {
+  write_spef $results/$stage.spef
+  foreach corner $stage_corners {
+    read_spef -corner $corner $results/$stage.spef
+  }
+  set parasitics extracted
 }
 
 # Report

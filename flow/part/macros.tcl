@@ -51,19 +51,25 @@ set columns [list \
   [column bank3 [list [lindex $banks_low 3] [lindex $banks_high 3]] R0]]
 
 # Derive the outline
-# The core is as tall as the tallest column plus the escape band under the
-# spine edge. Its width gives the grown cell area the target utilization.
+# The core is as tall as the tallest column, with the escape band under the
+# spine edge and a halo at the far edge. Its area holds the macros, the band
+# and halo across the columns, the pin halo beside each column's pin edge, and
+# the grown cell area at the target utilization.
 set row_height 0.27
 set x_grid 0.432
 set column_height 0.0
 set column_width 0.0
+set pin_edge_area 0.0
 foreach column $columns {
   set column_height [expr {max($column_height, [dict get $column height])}]
   set column_width [expr {$column_width + [dict get $column width]}]
+  set pin_edge_area [expr {$pin_edge_area + $part_pin_halo * [dict get $column height]}]
 }
-set rows [expr {int(ceil(($column_height + $part_escape) / (2 * $row_height)))}]
+set rows [expr {int(ceil(($column_height + $part_escape + $part_far_halo) / (2 * $row_height)))}]
 set core_height [expr {$rows * 2 * $row_height}]
-set needed [expr {$cell_area * $part_cell_growth / $part_utilization + $macro_area}]
+set halo_area [expr {$column_width * ($part_escape + $part_far_halo) + $pin_edge_area}]
+set logic_area [expr {$cell_area * $part_cell_growth / $part_utilization}]
+set needed [expr {$macro_area + $halo_area + $logic_area}]
 set core_width [expr {ceil($needed / $core_height / $x_grid) * $x_grid}]
 set logic_width [expr {$core_width - $column_width - $part_macro_gap}]
 if {$logic_width < 12 * $part_pin_halo} {
@@ -72,6 +78,8 @@ if {$logic_width < 12 * $part_pin_halo} {
 set margin $part_core_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "macros: %.0f um2 of macros, %.0f um2 of halos and escape, %.0f um2 of logic at %.0f%%" \
+  $macro_area $halo_area $logic_area [expr {100 * $part_utilization}]]
 puts [format "macros: core %.3f x %.3f um, die %.3f x %.3f um, %.1f um of logic width" \
   $core_width $core_height $die_width $die_height $logic_width]
 
@@ -80,18 +88,48 @@ initialize_floorplan -site $kit_site \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(TECH_DIR)/tracks.tcl
 
+# Share the logic width among the regions
+# The west and east regions hold the logic of the banks whose pins face them,
+# and the middle region the rest, with the engine. Each region is as wide as
+# its share of the registers, and at least part_region_min wide.
+set registers [dict create west 0 middle 0 east 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set region middle
+  set name [string map {\\ ""} [$inst getName]]
+  foreach {side prefixes} $part_region_members {
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set region $side
+      }
+    }
+  }
+  dict incr registers $region
+}
+set register_total [expr {max(1, [dict get $registers west] + [dict get $registers middle] + [dict get $registers east])}]
+set width_west [expr {max($part_region_min, $logic_width * [dict get $registers west] / $register_total)}]
+set width_east [expr {max($part_region_min, $logic_width * [dict get $registers east] / $register_total)}]
+set width_middle [expr {$logic_width - $width_west - $width_east}]
+if {$width_middle < $part_region_min} {
+  error [format "macros: the middle region is %.1f um wide" $width_middle]
+}
+set regions [list $width_west $width_middle $width_east]
+foreach side {west middle east} width $regions {
+  puts [format "macros: %-6s region %5.1f um wide for %5d registers" $side $width [dict get $registers $side]]
+}
+
 # Lay the columns from west to east
 # Three logic regions lie between bank0 and bank1, bank2 and the buffers, and
 # the buffers and bank3. bank1 and bank2 stand back to back. The columns are
-# walls to every layer but M6, so the middle region gets the larger share and
-# holds the engine whole.
-lassign $part_region_shares share_west share_middle share_east
-set regions [list [expr {$logic_width * $share_west}] [expr {$logic_width * $share_middle}] [expr {$logic_width * $share_east}]]
+# walls to every layer but M6, so the engine must stay whole in the middle.
 set site_width 0.054
 set x $margin
 set gaps [list [lindex $regions 0] $part_macro_gap [lindex $regions 1] [lindex $regions 2] 0]
 foreach column $columns gap $gaps {
-  set y $margin
+  set y [expr {$margin + $part_far_halo}]
   foreach inst [dict get $column insts] {
     lassign [master_size $inst] inst_width inst_height
     set inst_x [expr {floor($x / $site_width + 1e-6) * $site_width}]

@@ -1,9 +1,11 @@
 # Partition pins
 
 # Gather the ports by channel
-# Every pin is on the spine edge (north). Channels run west to east in the
-# order of the top's crossbar, with core_clk alone at the middle of the edge.
-set west_channels {xb_req_out_ xb_req_in_ xb_rsp_out_ ctl_ scan_ part_rst_n}
+# Every pin is on the spine edge (north), with core_clk alone at the middle.
+# The wide link channels lie next to the clock, above the middle region that
+# drives and reads them, so that their nets need not cross a macro column.
+# The narrow control and scan channels take the ends of the edge.
+set west_channels {ctl_ scan_ part_rst_n xb_req_out_ xb_req_in_ xb_rsp_out_}
 set east_channels {xb_in_ xb_wb_out_}
 set ports [dict create]
 foreach bterm [$block getBTerms] {

@@ -1,5 +1,15 @@
 # Top clock report
 
+# Read the clock arrival at a pin
+# The mean of the early and late rising arrival at the slow corner, in ps.
+proc rise_arrival {pin} {
+  set text [with_output_to_variable report {report_arrival -scene ss -digits 3 $pin}]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "clock: no rising arrival of core_clk at $pin"
+}
+
 # Read the partition's insertion delay from its slow view
 # The mean of its minimum and maximum clock tree path at the given clock slew.
 proc partition_insertion {path slew} {

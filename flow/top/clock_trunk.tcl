@@ -1,15 +1,5 @@
 # Core clock trunk
 
-# Read the clock arrival at a pin
-# The mean of the early and late rising arrival at the slow corner, in ps.
-proc rise_arrival {pin} {
-  set text [with_output_to_variable report {report_arrival -scene ss -digits 3 $pin}]
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  error "clock: no rising arrival of core_clk at $pin"
-}
-
 proc add_buffer {master name x y input output} {
   global block dbu
   set inst [odb::dbInst_create $block $master $name]
@@ -51,7 +41,6 @@ foreach row [$block getRows] {
   set spine_high [expr {max($spine_high, double([[$row getBBox] yMax]) / $dbu)}]
 }
 set spine_middle [expr {($spine_low + $spine_high) / 2.0}]
-set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2.0}]
 
 # Take the partitions off the port
 # The tree builder would clock them from a macro tree of its own. Their pins
@@ -72,7 +61,7 @@ puts "clock: [llength $partition_pins] partition clock pins taken off the port"
 
 # Build the register trees
 # With the partitions gone the tree builder balances the top's registers,
-# gated or not, from the corner pin.
+# gated or not, from the port. Their root moves onto the trunk below.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list [lsearch -all -inline $kit_cts_buffers *_L] \
   -sink_clustering_enable {*}$cts_args
 set register_loads [$port_net getITerms]
@@ -82,15 +71,13 @@ foreach iterm $register_loads {
   $iterm disconnect
   $iterm connect $register_net
 }
-set register_root [add_buffer [[ord::get_db] findMaster $top_trunk_buffer] core_clk_register_root \
-  {*}[pin_centre [lindex [[$block findBTerm core_clk] getBPins] 0]] $port_net $register_net]
 
 # Lay the trunk along the middle of the spine
 # It climbs from the corner pin over u_part0 on M7 and runs east past the last
 # partition column with a buffer at every step.
 set trunk_master [[ord::get_db] findMaster $top_trunk_buffer]
-set tap_pad [[ord::get_db] findMaster $top_tap_pad_cell]
-set register_pad [[ord::get_db] findMaster $top_register_pad_cell]
+set tap_master [[ord::get_db] findMaster $top_tap_buffer]
+set pad_master [[ord::get_db] findMaster $top_pad_cell]
 set entry_x [lindex [pin_centre [lindex [[$block findBTerm core_clk] getBPins] 0]] 0]
 set far_x $entry_x
 foreach iterm $partition_pins {
@@ -101,9 +88,15 @@ set trunk {}
 set previous $port_net
 for {set index 0} {$index <= $steps} {incr index} {
   set x [expr {$entry_x + ($far_x - $entry_x) * $index / double($steps)}]
+  set y $spine_middle
+  # The first buffer sits on the spine's lowest row, so that the port's own
+  # driver carries the shortest climb.
+  if {$index == 0} {
+    set y [expr {$spine_low + 0.5}]
+  }
   set net [odb::dbNet_create $block "core_clk_trunk_$index"]
   $net setSigType CLOCK
-  lappend trunk [list [add_buffer $trunk_master "core_clk_trunk_$index" $x $spine_middle $previous $net] $x $net]
+  lappend trunk [list [add_buffer $trunk_master "core_clk_trunk_$index" $x $y $previous $net] $x $net]
   set previous $net
 }
 puts "clock: trunk of [llength $trunk] buffers from x = [format %.1f $entry_x] to [format %.1f $far_x] um"
@@ -118,14 +111,34 @@ proc nearest_node {trunk x} {
   return $best
 }
 
+# Hang the register tree on the trunk
+# Its root takes the trunk node nearest the tree's first buffer, so that the
+# trunk up to there is common to the top's registers and the partitions and
+# their hold checks get the credit for it.
+set tree_x [lindex [pin_centre [lindex $register_loads 0]] 0]
+set root_node [nearest_node $trunk $tree_x]
+set register_root [add_buffer $trunk_master core_clk_register_root [lindex $root_node 1] $spine_low \
+  [lindex $root_node 2] $register_net]
+
 # Tap the trunk for each partition
+# The last trunk buffer drives the far column's pins itself, since those are
+# the latest and need no delay cells.
 set taps {}
+set last [lindex $trunk end]
 foreach iterm $partition_pins {
   lassign [pin_centre $iterm] x y
   set node [nearest_node $trunk $x]
+  if {$node eq $last} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    odb::dbNet_destroy $net
+    $iterm connect [lindex $node 2]
+    lappend taps [list "" $iterm]
+    continue
+  }
   set inside [expr {$y < $spine_middle ? $y + 2.0 : $y - 2.0}]
   set name "core_clk_tap_[[$iterm getInst] getName]"
-  lappend taps [list [add_buffer $trunk_master $name $x $inside [lindex $node 2] [$iterm getNet]] $iterm]
+  lappend taps [list [add_buffer $tap_master $name $x $inside [lindex $node 2] [$iterm getNet]] $iterm]
 }
 detailed_placement
 global_connect
@@ -146,9 +159,16 @@ for {set round 0} {$round < 12} {incr round} {
   foreach tap $taps arrival $arrivals {
     lassign $tap buffer iterm
     lappend line "[[$iterm getInst] getName] [format %.1f $arrival]"
-    set count [expr {int(floor(($latest - $arrival) / $top_tap_pad_delay))}]
+    set count [expr {int(floor(($latest - $arrival) / $top_pad_delay))}]
+    if {$buffer eq ""} {
+      if {$count > 0} {
+        puts [format "clock: %s is %.1f ps early and has no tap to delay" [[$iterm getInst] getName] \
+          [expr {$latest - $arrival}]]
+      }
+      continue
+    }
     for {set pad 0} {$pad < $count} {incr pad} {
-      pad_before $buffer "[$buffer getName]_pad_${round}_$pad" $tap_pad
+      pad_before $buffer "[$buffer getName]_pad_${round}_$pad" $pad_master
     }
     incr padded $count
   }
@@ -162,27 +182,22 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Delay the top's registers to meet the partitions' registers
-# Their target is the latest tap plus the partition's own insertion delay.
+# Their target is the latest tap plus the partition's own insertion delay
+# and the lead.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set insertion [partition_insertion $::env(PART_LIB_SS) $top_tap_slew]
 for {set round 0} {$round < 12} {incr round} {
   set register_mean [mean_clock_arrival core_clk ss]
-  set target [expr {$latest + $insertion}]
+  set target [expr {$latest + $insertion + $top_register_lead}]
   puts [format "clock: registers round %d: mean %.1f ps, target %.1f ps" $round $register_mean $target]
   set gap [expr {$target - $register_mean}]
   if {$gap <= $top_register_tolerance} {
     break
   }
-  # Coarse steps with the long delay cell, the last ones with the short
-  set count [expr {int(floor($gap / $top_register_pad_delay))}]
-  set master $register_pad
-  if {$count == 0} {
-    set count [expr {max(1, int(floor($gap / $top_tap_pad_delay)))}]
-    set master $tap_pad
-  }
+  set count [expr {max(1, int(floor($gap / $top_pad_delay)))}]
   for {set pad 0} {$pad < $count} {incr pad} {
-    pad_before $register_root "core_clk_register_pad_${round}_$pad" $master
+    pad_before $register_root "core_clk_register_pad_${round}_$pad" $pad_master
   }
   detailed_placement
   global_connect

@@ -12,6 +12,9 @@ if {[info exists tool_cts_args]} {
 source $flow_dir/top/clock_report.tcl
 source $flow_dir/top/clock_trunk.tcl
 
+# Order the scan chains by clock leaf
+source $flow_dir/common/scan_order.tcl
+
 # Time the port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -15,6 +15,16 @@ foreach row [$block getRows] {
   set spine_area [expr {$spine_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 
+# Swap the delay cells of synthesis for buffers
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $top_dont_use} {
+    replace_cell [$inst getName] $top_swap_buffer
+    incr swapped
+  }
+}
+puts "place: $swapped delay cells swapped for $top_swap_buffer"
+
 # Place once for the scan order
 # Routability-driven placement spreads the crossbar's switch, whose wires
 # crowd the middle of the spine at any cell density.
@@ -25,8 +35,14 @@ source $flow_dir/top/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 
 # Repair design rules and setup with the stage margin
+# The router's own options reach the test controls too, which case analysis
+# holds and which scan_en takes to every flop and clock gate of the top.
+set repair_args {}
+if {[info exists tool_repair_args]} {
+  set repair_args $tool_repair_args
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_args
 repair_timing -setup -setup_margin $place_setup_margin
 
 # Legalize

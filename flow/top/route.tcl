@@ -4,6 +4,17 @@ source $::env(FLOW_ROOT)/flow/common/open.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Repair design rules on placement estimates
+# On global routes the repair also buffers nearly every net that enters or
+# crosses a partition against crosstalk, which no limit asks for. That took
+# 16,000 small buffers in chains and cost the crossbar's paths 100 ps.
+set repair_args {}
+if {[info exists tool_repair_args]} {
+  set repair_args $tool_repair_args
+}
+estimate_parasitics -placement
+repair_design {*}$repair_args
+
 # Route globally on M2 to M7
 # Pins inside a partition's edge band sit in gcells that its abstract blocks
 # on every horizontal layer, so the global router counts a few of them over
@@ -14,18 +25,24 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom-$clock_
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
 global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt
 
-# Repair on global routes
+# Repair timing on global routes
 estimate_parasitics -global_routing
-repair_design
 repair_timing -setup -setup_margin $route_global_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt
 
+# Trim the partition taps on global routes
+source $flow_dir/top/clock_report.tcl
+source $flow_dir/top/clock_trim.tcl
+estimate_parasitics -global_routing
+if {[trim_taps $top_pad_delay]} {
+  global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt
+}
+
 # Route in detail
 detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $results/$stage.drc.rpt
-check_wiring
 
 # Save before extraction, which drops the router's patches
 write_db $results/$stage.odb
@@ -41,7 +58,6 @@ foreach corner $stage_corners {
 }
 
 # Report
-source $flow_dir/top/clock_report.tcl
 source $flow_dir/common/report.tcl
 clock_report $results/$stage.clocks.rpt
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt

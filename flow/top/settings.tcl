@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
 
 # Run
-set threads 4
+set threads 6
 
 # Floorplan
 set top_edge 2.16
@@ -28,17 +28,39 @@ set top_bump_pad 16.0
 # Placement
 set place_density 0.35
 
+# Repair cells
+# The A pin of the HB delay cells lies between two M1 tracks on every other
+# site, where the router reaches it only against the M1 corner spacing. The
+# top repairs hold with buffers instead.
+set top_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+lappend kit_dont_use_pnr {*}$top_dont_use
+set top_swap_buffer BUFx2_ASAP7_75t_L
+
 # Clock tree
-set top_trunk_buffer BUFx12f_ASAP7_75t_L
-set top_trunk_step 80.0
-set top_tap_pad_cell BUFx2_ASAP7_75t_L
-set top_tap_pad_delay 17.5
-set top_register_pad_cell HB4xp67_ASAP7_75t_L
-set top_register_pad_delay 65.0
+# The trunk and most of the register tree route on M6, so their wires are
+# estimated there. The trunk's buffers are SLVT, because their own delay is
+# most of each stage.
+set cts_clock_layer M6
+set top_trunk_buffer BUFx16f_ASAP7_75t_SL
+set top_trunk_step 130.0
+set top_tap_buffer BUFx12f_ASAP7_75t_SL
+set top_pad_cell BUFx2_ASAP7_75t_L
+set top_pad_delay 17.5
 set top_register_tolerance 10.0
+# The top's registers are clocked this much after the partitions' mean
+# register. The partitions' own trees spread by 50 to 65 ps, and the crossbar's
+# paths from partition outputs and its hold paths into partition inputs
+# both gain from a later top.
+set top_register_lead 40.0
 set top_tap_slew 20.0
+# The chain order walks every scan port, and the partitions' chains end at
+# their first pin.
+set scan_chains 56
 
 # Routing
 # The crossbar's horizontal wires crowd the middle of the spine, so the top
 # keeps more of each layer's tracks for global routing than a partition.
 set route_layer_adjustment 0.12
+
+# Finishing
+set top_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,67 @@
+# Avellino-SSU
+
+Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built on the ASAP7 PDK for a core clock of 1.45 GHz. In each sweep it replaces every gauge link U of its lattice with exp(iQ) U, where Q comes from the weighted sum of the six staples around the link and exp(iQ) is evaluated in Cayley-Hamilton form. Six identical hardened partitions (`ssu_part`, each smearing one sub-lattice of up to 4x4x4x4 sites from 11 SRAM macros) sit in two rows on either side of the top level (`ssu_top`), which holds the halo crossbar, the fabric port with its clock-crossing FIFOs, the configuration decoder and the sweep barrier.
+
+![The unit after routing: six partitions in two rows, the spine between them, and the fabric, sequencer and scan pins on the south edge reaching the spine on M7 over u_part1](doc/images/ssu_top.png)
+
+The design is **not signed off**. Both levels are routed with no router violation and both reach GDS by `make`, but the top misses setup and hold after routing, the partition is 1.5 times its planned size, and the first full sign-off run of the partition is not clean. The table gives each target against the last measured figure and the run that made it (`runs/runs.csv`, records in `runs/`); `signoff/pending` lists every open item with its figure and cause. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, so their figures are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Partition setup after routing, SS, extracted | 0 ps or more | +1.5 ps (TNS 0) | part_real6 |
+| Partition hold after routing | 0 ps or more | +12.0 ps | part_real6 |
+| Partition placed setup, SS | -34 ps or better (issue target), 70 ps stage margin | +85.1 ps | part_real6 |
+| Top setup after routing, SS | 0 ps or more | -32.7 ps (TNS -202.6 ps) | top_real7 |
+| Top hold after routing, FF | 0 ps or more | -22.5 ps | top_real7 |
+| Top placed setup, SS | -34 ps or better | +55.6 ps | top_real7 |
+| Throughput (cycles a link x multipliers) | at most 480 | 216.2 x 2 = 432 | bench `test=workload` |
+| MULTIPLIERS | 2 to 4, nearest 50,000 cells | 2 (72,172 engine cells at 2, 105,820 at 4) | engine synthesis |
+| Partition cells | about 50,000 (ceiling 100,000) | 76,136 after synthesis, 92,363 after routing | part_real6 |
+| Top cells | about 27,000 (ceiling 54,000) | 29,130 after synthesis, 59,218 after routing | top_real7 |
+| Partition outline | about 175 x 155 um | 264.0 x 156.1 um | part_real6 |
+| Die | about 3:2 | 818.1 x 376.9 um (2.17:1) | top_real7 |
+| Partition utilization | 62% | 65.8% after routing | part_real4 |
+| Channels between partitions | at most 12 um | 10.8 um | top_real7 |
+| SLVT share | at most 32% | 9.6% partition, 12.7% top | part_real6, top_real7 |
+| Partition clock insertion | at most 300 ps | 231 to 273 ps, skew 42 ps | part_real6 |
+| Top trunk to partition pins | at most 330 ps | 305 to 320 ps | top_real7 |
+| Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 522 to 614 ps, skew 91.5 ps | top_real7 |
+| Router DRC | none | 0 at both levels | part_real6, top_real7 |
+| Testbench | every run passes | 10 of 10 in 103 s | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | passed at the top, 5 survivors | signoff `--only mutants` |
+
+## What is here
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module a file: `common` (package, clock gate, synchronizers), `memory` (SRAM wrappers), `engine` (smearing engine), `part` (partition), `top` (top level) |
+| `models/` | the simulation model of the 64x256 SRAM, which the kit ships only as a stub |
+| `model/` | the bit-accurate arithmetic model, the lattice model, the test-case generator and the Murphi protocol models |
+| `tb/`, `tests/` | the top-level testbench, unit benches, scan and reset benches; `tests/cases` holds generated test cases |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) |
+| `flow/` | technology set-up, settings and the staged layout flow (Tcl) of both levels, the project's checks, CI targets |
+| `scripts/` | floorplan, bump, design-description, picture and check scripts |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | the specification (`plan.rst`, `interface.rst`), unit documents, the design-review table, the protocol model results and the checks |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | the tool layer: make include, synthesis script, router hooks, equivalence job, versions and which tool runs each step (`tools/README.rst`) |
+
+## Building
+
+You need the installed sign-off command `signoff`, the synthesis, router, simulator and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys, Python 3 with NumPy and pytest, and, for `make model` only, the Debian package `rumur`. The kit comes from the installed OpenROAD flow platform (`$FLOW_HOME/platforms/asap7`); nothing of it is copied here.
+
+Make `build/` a link to a folder with room (the layouts take about 2 GB), then:
+
+| Command | Result |
+|---|---|
+| `make part-final` | the partition from synthesis to GDS, LEF and one Liberty view a corner |
+| `make top-route` | the top from synthesis to routing, with the partition views |
+| `make checks` | the project's own checks (scan shift, reset simulation, flat timing, clock tree, floorplan, RC correlation, stage margins) |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make ci` | the test command: models and cases, lock, design, testbench and mutants at both levels, and the flow at full size with its gates |
+
+A stage is redone only when the content of its inputs changes. `signoff run signoff/ssu_part.toml` and then `signoff run signoff/ssu_top.toml` judge the two levels; give `--only` runs their own `--out`. The first full run of the partition is recorded in `runs/signoff_part1.rst`; the top has had only `--early` and the function checks so far.
+
+## Status
+
+RTL freeze is not declared: the open timing items at the top may still change the crossbar's ready paths and the reset distribution. The engine takes 826 cycles a site at two multipliers (414 at four), and synthesis of its operand sources and microprogram is what makes the partition 1.5 times its plan; a matrix-level sequencer with a smaller operand store is the known way down and is not built. The mutant survivors at the top (stuck bits in the halo request tracker, the busy reset of the top's partition control, a microprogram staging enable, a queue pop and the CORDIC run flag) still want sharper tests.
