@@ -1,6 +1,6 @@
 # Continuous integration
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 CI_OUT := $(BUILD)/signoff/ci
 
 .PHONY: ci ci-model ci-function ci-function-part ci-function-top ci-flow
