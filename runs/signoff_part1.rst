@@ -37,6 +37,10 @@ Report lines
             error run: the workload test=workload,multipliers=2 fails on the final netlist: no verdict after 40 minutes
     PASS  bench        13 of 13 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  exceptions
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
 
 Setup passes in every mode and corner with extracted parasitics and 5% OCV.
 Paths that touch the SRAMs rest on their typical-only views and are estimates.
@@ -57,5 +61,5 @@ Diagnosis and next steps
   in the check's time. The power run needs a shorter window of the workload
   or more patience, which the next run must settle.
 
-Not reached in this run when it was recorded: gatesim, drc, clocks, sdc,
-constrained, exceptions, levels, goals and record.
+Not reached in this run when it was recorded: gatesim, mutants, drc, levels,
+goals and record.
