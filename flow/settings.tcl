@@ -20,6 +20,7 @@ set part_utilization 0.62
 set part_cell_growth 1.15
 set part_row_halo 1.0
 set part_pin_halo 2.0
+set part_pin_pitch 0.144
 set part_escape 10.0
 set part_far_halo 2.0
 set part_macro_gap 0.5

@@ -35,3 +35,4 @@ top_real6_route,ssu_top,route,-45.2,-1639.9,2.2,0,0,9649.2,65502
 top_real7_cts,ssu_top,cts,-20.4,-25.2,15.0,,,7750.4,48774
 top_real7_route,ssu_top,route,-32.7,-202.6,-22.5,0,0,9097.6,59218
 top_real8_route,ssu_top,route,-54.4,-1047.4,-23.4,0,0,9520.8,63828
+part_real7,ssu_part,final,11.3,0.0,8.3,0,0,16869.6,93650

@@ -11,6 +11,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source $flow_dir/common/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
+# Buffer the ports
+# Every switching port must meet a buffer. Ports under case analysis are
+# passed over, and scan_en gets its buffer tree below.
+buffer_ports
+
 # Buffer the scan enable
 # scan_en is held low in functional mode, where repair would leave all its
 # loads on one wire. It is released for one repair, with the tester's driver,

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_global_setup_margin
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_global_setup_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -45,10 +45,14 @@ proc count_pins {ports channels} {
   }
   return $total
 }
+# Each half holds its pins at part_pin_pitch next to the clock, which keeps
+# them above the middle region and leaves the ends of the edge free.
 set clock_gap 2.0
+set west_span [expr {[count_pins $ports $west_channels] * $part_pin_pitch}]
+set east_span [expr {[count_pins $ports $east_channels] * $part_pin_pitch}]
 set halves [list \
-  [list $west_channels $margin [expr {$middle - $clock_gap}]] \
-  [list $east_channels [expr {$middle + $clock_gap}] [expr {$die_width - $margin}]]]
+  [list $west_channels [expr {max($margin, $middle - $clock_gap - $west_span)}] [expr {$middle - $clock_gap}]] \
+  [list $east_channels [expr {$middle + $clock_gap}] [expr {min($die_width - $margin, $middle + $clock_gap + $east_span)}]]]
 foreach half $halves {
   lassign $half channels start end
   set total [count_pins $ports $channels]
