@@ -4,19 +4,19 @@ Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built
 
 ![The unit after routing: six partitions in two rows, the spine between them, and the fabric, sequencer and scan pins on the south edge reaching the spine on M7 over u_part1](doc/images/ssu_top.png)
 
-The design is **not signed off**. Both levels are routed with no router violation and both reach GDS by `make`, but the top misses setup and hold after routing, the partition is 1.5 times its planned size, and the first full sign-off run of the partition is not clean. The table gives each target against the last measured figure and the run that made it (`runs/runs.csv`, records in `runs/`); `signoff/pending` lists every open item with its figure and cause. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, so their figures are estimates.
+The design is **not signed off**. Both levels are routed with no router violation and both reach GDS by `make`, but the top (routed on the part_real6 partition views) misses setup and hold after routing, the partition is 1.5 times its planned size, and the first full sign-off run of the partition is not clean. The table gives each target against the last measured figure and the run that made it (`runs/runs.csv`, records in `runs/`); `signoff/pending` lists every open item with its figure and cause. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, so their figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup after routing, SS, extracted | 0 ps or more | +1.5 ps (TNS 0) | part_real6 |
-| Partition hold after routing | 0 ps or more | +12.0 ps | part_real6 |
+| Partition setup after routing, SS, extracted | 0 ps or more | +11.3 ps (TNS 0) | part_real7 |
+| Partition hold after routing | 0 ps or more | +8.3 ps | part_real7 |
 | Partition placed setup, SS | -34 ps or better (issue target), 70 ps stage margin | +85.1 ps | part_real6 |
 | Top setup after routing, SS | 0 ps or more | -32.7 ps (TNS -202.6 ps) | top_real7 |
 | Top hold after routing, FF | 0 ps or more | -22.5 ps | top_real7 |
 | Top placed setup, SS | -34 ps or better | +55.6 ps | top_real7 |
 | Throughput (cycles a link x multipliers) | at most 480 | 216.2 x 2 = 432 | bench `test=workload` |
 | MULTIPLIERS | 2 to 4, nearest 50,000 cells | 2 (72,172 engine cells at 2, 105,820 at 4) | engine synthesis |
-| Partition cells | about 50,000 (ceiling 100,000) | 76,136 after synthesis, 92,363 after routing | part_real6 |
+| Partition cells | about 50,000 (ceiling 100,000) | 76,136 after synthesis, 93,650 after routing | part_real7 |
 | Top cells | about 27,000 (ceiling 54,000) | 29,130 after synthesis, 59,218 after routing | top_real7 |
 | Partition outline | about 175 x 155 um | 264.0 x 156.1 um | part_real6 |
 | Die | about 3:2 | 818.1 x 376.9 um (2.17:1) | top_real7 |
@@ -26,7 +26,7 @@ The design is **not signed off**. Both levels are routed with no router violatio
 | Partition clock insertion | at most 300 ps | 231 to 273 ps, skew 42 ps | part_real6 |
 | Top trunk to partition pins | at most 330 ps | 305 to 320 ps | top_real7 |
 | Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 522 to 614 ps, skew 91.5 ps | top_real7 |
-| Router DRC | none | 0 at both levels | part_real6, top_real7 |
+| Router DRC | none | 0 at both levels | part_real7, top_real7 |
 | Testbench | every run passes | 10 of 10 in 103 s | bench |
 | Mutants | 26 of 30 and 14 of 20 caught | passed at the top, 5 survivors | signoff `--only mutants` |
 
