@@ -22,8 +22,8 @@ The design is **not signed off**. Both levels are routed with no router violatio
 | Die | about 3:2 | 818.1 x 376.9 um (2.17:1) | top_real7 |
 | Partition utilization | 62% | 65.8% after routing | part_real4 |
 | Channels between partitions | at most 12 um | 10.8 um | top_real7 |
-| SLVT share | at most 32% | 9.6% partition, 12.7% top | part_real6, top_real7 |
-| Partition clock insertion | at most 300 ps | 231 to 273 ps, skew 42 ps | part_real6 |
+| SLVT share | at most 32% | 17.1% partition, 12.7% top | part_real7, top_real7 |
+| Partition clock insertion | at most 300 ps | 245 to 281 ps, skew 36 ps | part_real7 |
 | Top trunk to partition pins | at most 330 ps | 305 to 320 ps | top_real7 |
 | Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 522 to 614 ps, skew 91.5 ps | top_real7 |
 | Router DRC | none | 0 at both levels | part_real7, top_real7 |
