@@ -10,7 +10,7 @@ The design is **not signed off**. Both levels are routed with no router violatio
 |---|---|---|---|
 | Partition setup after routing, SS, extracted | 0 ps or more | +11.3 ps (TNS 0) | part_real7 |
 | Partition hold after routing | 0 ps or more | +8.3 ps | part_real7 |
-| Partition placed setup, SS | -34 ps or better (issue target), 70 ps stage margin | +85.1 ps | part_real6 |
+| Partition placed setup, SS | -34 ps or better (5% of the period), 70 ps stage margin | +85.1 ps | part_real6 |
 | Top setup after routing, SS | 0 ps or more | -32.7 ps (TNS -202.6 ps) | top_real7 |
 | Top hold after routing, FF | 0 ps or more | -22.5 ps | top_real7 |
 | Top placed setup, SS | -34 ps or better | +55.6 ps | top_real7 |
