@@ -87,8 +87,9 @@ module coefficient_unit
   end
 
   always_ff @(posedge clk) begin
-    operand_a <= sources[word_q.a];
-    operand_b <= sources[word_q.b];
+    // An operand index past the last source reads zero
+    operand_a <= (word_q.a < SOURCE_COUNT) ? sources[word_q.a] : '0;
+    operand_b <= (word_q.b < SOURCE_COUNT) ? sources[word_q.b] : '0;
     execute_q <= word_q;
   end
 

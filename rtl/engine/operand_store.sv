@@ -36,7 +36,16 @@ module operand_store (
     assign links[slot] = link_q;
   end
 
-  assign selected = links[read_slot];
-  assign read_data = selected[64*read_beat +: 64];
+  // Reads past the last slot or beat give zero, so that the netlist and the
+  // simulation agree on every index
+  assign selected = (read_slot < 6'(SLOTS)) ? links[read_slot] : '0;
+  always_comb begin
+    case (read_beat)
+      2'd0: read_data = selected[63:0];
+      2'd1: read_data = selected[127:64];
+      2'd2: read_data = selected[191:128];
+      default: read_data = '0;
+    endcase
+  end
 
 endmodule

@@ -64,7 +64,8 @@ module smear_engine
   endfunction
 
   assign load_place = place(load_slot, load_bank);
-  assign load_ready = !full[load_place] && (loading || (queue_count < 2'd2));
+  // A place past the last slot counts as full
+  assign load_ready = (load_place < 6'd48) && !full[load_place] && (loading || (queue_count < 2'd2));
   assign load_take = load_valid && load_ready;
 
   always_ff @(posedge clk) begin
@@ -140,7 +141,8 @@ module smear_engine
   assign emit_site_valid = rom_q.control.emit_previous ? previous_valid : current_valid;
 
   // Hold the word while its operand link is not loaded yet or its result slot is still full.
-  assign stall = (rom_q.control.stage_valid && stage_site_valid && !full[stage_place])
+  // A place past the last slot reads as never loaded.
+  assign stall = (rom_q.control.stage_valid && stage_site_valid && ((stage_place < 6'd48) ? !full[stage_place] : 1'b1))
                  || (rom_q.control.wait_valid && wait_site_valid && out_full[rom_q.control.wait_slot]);
   assign fetch = running && !stall;
   assign advance = !stall;
@@ -294,12 +296,13 @@ module smear_engine
       assign inputs_b[index] = sources[PORT_TABLE[SOURCE_INDEX_BITS*((2*lane+1)*PORT_WIDTH + index) +: SOURCE_INDEX_BITS]];
     end
 
+    // Operand indexes past the last port read zero
     product_lane u_lane (
       .clk(clk),
       .rst_n(rst_n),
       .issue(issue),
-      .operand_a(inputs_a[issue.a]),
-      .operand_b(inputs_b[issue.b]),
+      .operand_a((issue.a < COUNT_A) ? inputs_a[issue.a] : '0),
+      .operand_b((issue.b < COUNT_B) ? inputs_b[issue.b] : '0),
       .write_valid(write_valid),
       .write_dest(write_dest),
       .write_value(write_value),

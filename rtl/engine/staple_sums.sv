@@ -39,8 +39,9 @@ module staple_sums (
   endfunction
 
   // add the staple entry
-  assign base_re = add_first ? 18'sd0 : stored_re[add_index];
-  assign base_im = add_first ? 18'sd0 : stored_im[add_index];
+  // An index past the last entry reads zero
+  assign base_re = add_first ? 18'sd0 : (add_index < 6'd36) ? stored_re[add_index] : 18'sd0;
+  assign base_im = add_first ? 18'sd0 : (add_index < 6'd36) ? stored_im[add_index] : 18'sd0;
 
   always_ff @(posedge clk) begin
     pending_index <= add_index;
