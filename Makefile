@@ -20,8 +20,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all tech clean FORCE
+.PHONY: all tech clean engine-test FORCE
 all: part-final
+
+# Unit bench of the smearing engine, in both simulators
+engine-test:
+	python3 tests/engine/run.py
 
 # Technology set-up
 tech: $(TECH_TCL)
