@@ -38,19 +38,17 @@ module crossbar_input #(
     end
   end
 
+  // The data register has no reset: hold_valid qualifies it everywhere, and
+  // a reset term would put a gate and the reset tree on every bit
   clock_gate u_gate (
     .clk(clk),
-    .enable(capture || !rst_n),
+    .enable(capture),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      hold_data <= '0;
-    end else begin
-      hold_data <= in_data;
-    end
+    hold_data <= in_data;
   end
 
 endmodule

@@ -2,7 +2,11 @@
 
 module crossbar_output #(
   parameter int SOURCES = 7,
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  // The ready comes from a partition across the spine: keep it off the clock
+  // gate's enable, whose setup time and early clock leave it no time, and
+  // let it select between new and held data at the registers instead
+  parameter bit FAR_READY = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -54,17 +58,27 @@ module crossbar_output #(
     end
   end
 
-  clock_gate u_gate (
-    .clk(clk),
-    .enable((load && (|request)) || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(data_clk)
-  );
+  // The data register has no reset: out_valid qualifies it everywhere
+  if (FAR_READY) begin : g_far_ready
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(|request),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
 
-  always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else begin
+    always_ff @(posedge data_clk) begin
+      out_data <= load ? selected : out_data;
+    end
+  end else begin : g_near_ready
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(load && (|request)),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       out_data <= selected;
     end
   end

@@ -172,7 +172,8 @@ module halo_crossbar
 
     crossbar_output #(
       .SOURCES(SOURCES),
-      .WIDTH(HALO_TAG_BITS)
+      .WIDTH(HALO_TAG_BITS),
+      .FAR_READY(1'b1)
     ) u_req (
       .clk(clk),
       .rst_n(target_rst_n),
@@ -187,7 +188,8 @@ module halo_crossbar
 
     crossbar_output #(
       .SOURCES(SOURCES),
-      .WIDTH(IN_BITS)
+      .WIDTH(IN_BITS),
+      .FAR_READY(1'b1)
     ) u_in (
       .clk(clk),
       .rst_n(target_rst_n),
