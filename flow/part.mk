@@ -12,13 +12,14 @@ COMMON_TCL := flow/common/open.tcl flow/common/report.tcl tools/pnr_hooks.tcl $(
   $(wildcard flow/rc/part.tcl)
 PART_ENV := DESIGN=ssu_part LEVEL=part RESULTS=$(PART) SDC=$(PART_SDC) SHIFT_SDC=$(PART_SHIFT_SDC)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-check part-record part-equiv \
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-final part-check part-record part-equiv \
   part-early part-gate part-ci
 part-synth: $(PART)/synth/ssu_part.v
 part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb $(PART)/place.png
 part-cts: $(PART)/cts.odb
 part-route: $(PART)/route.odb
+part-eco: $(PART)/eco.odb
 part-final: $(PART)/ssu_part.gds $(PART)/ssu_part.lef $(foreach corner,ss ff tt,$(PART)/ssu_part_$(corner).lib)
 
 # Synthesis
@@ -69,12 +70,20 @@ $(PART)/route.odb: $(PART)/stamps/route.sum $(PART)/cts.odb
 	cd $(PART) && $(PART_ENV) STAGE=route STAGE_IN=$(PART)/cts.odb \
 	  $(PNR_RUN) $(ROOT)/flow/common/route.tcl > route.log 2>&1 || (tail -20 route.log; exit 1)
 
+# Routed ECO: repair on the extraction, route again what changed
+$(PART)/stamps/eco.sum: flow/common/eco.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(PART)/eco.odb: $(PART)/stamps/eco.sum $(PART)/route.odb
+	cd $(PART) && $(PART_ENV) STAGE=eco STAGE_IN=$(PART)/route.odb ROUTED=$(PART)/route \
+	  $(PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco.log 2>&1 || (tail -20 eco.log; exit 1)
+
 # Fill, GDS and views
 $(PART)/stamps/final.sum: flow/common/final.tcl flow/common/views.tcl $(COMMON_TCL) FORCE
 	$(stamp)
 
-$(PART)/final.odb: $(PART)/stamps/final.sum $(PART)/route.odb
-	cd $(PART) && $(PART_ENV) STAGE=final STAGE_IN=$(PART)/route.odb \
+$(PART)/final.odb: $(PART)/stamps/final.sum $(PART)/eco.odb
+	cd $(PART) && $(PART_ENV) STAGE=final STAGE_IN=$(PART)/eco.odb \
 	  $(PNR_RUN) $(ROOT)/flow/common/final.tcl > final.log 2>&1 || (tail -20 final.log; exit 1)
 
 $(PART)/ssu_part.lef $(PART)/ssu_part.spef $(PART)/ssu_part.v: $(PART)/final.odb
@@ -98,12 +107,12 @@ part-early: $(PART)/place.odb
 	signoff run signoff/ssu_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ssu_part.early
 
 # Figures of the routed layout against the gate
-part-gate: $(PART)/route.odb
-	python3 scripts/flow_gate.py ssu_part --results $(PART)
+part-gate: $(PART)/eco.odb
+	python3 scripts/flow_gate.py ssu_part --results $(PART) --stage eco
 
 # Equivalence of the last routed netlist with the RTL
-PART_EQUIV_NETLIST ?= $(PART)/route.v
-part-equiv: $(PART)/route.odb
+PART_EQUIV_NETLIST ?= $(PART)/eco.v
+part-equiv: $(PART)/eco.odb
 	THREADS=$(THREADS) $(EQUIV_RUN) $(PART)/equiv ssu_part $(PART_EQUIV_NETLIST) $(PART)/synth/stages core_clk \
 	  part_rst_n=0 -- $(PART_RTL)
 
@@ -113,7 +122,7 @@ clean::
 	  $(PART)/equiv
 
 # Everything that CI holds the partition to
-part-ci: part-route part-early part-check part-gate part-equiv
+part-ci: part-eco part-early part-check part-gate part-equiv
 
 # Append the figures of the last stage to the run table
 part-record:

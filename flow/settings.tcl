@@ -68,3 +68,14 @@ set route_layer_adjustment 0.25
 set route_global_setup_margin 15
 set route_setup_margin 0
 set route_hold_margin 5
+
+# Routed ECO
+# Sign-off timed hold about 4 ps worse than the flow's extraction (and at the
+# typical corner too, which the flow leaves out), so the ECO repairs to these
+# margins on the routed extraction.
+set eco_setup_margin 5
+set eco_hold_margin 8
+# Rounds of detailed routing, and the reach around each violation within
+# which cells' nets route again
+set eco_route_rounds 3
+set eco_route_reach 1.0

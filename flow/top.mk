@@ -28,15 +28,16 @@ TOP_ENV := DESIGN=ssu_top LEVEL=top RESULTS=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(TO
 TOP_PNR_RUN = $(TOP_ENV) $(PNR_RUN)
 
 # The top's stages run on 6 threads
-$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/final.odb: THREADS := 6
+$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: THREADS := 6
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-early top-check top-gate \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-bumps top-early top-check top-gate \
   top-ci top-record
 top-synth: $(TOP)/synth/ssu_top.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/ssu_top.gds $(TOP)/final.png
 top-bumps: $(TOP_POWER)
 
@@ -90,12 +91,20 @@ $(TOP)/route.odb: $(TOP)/stamps/route.sum $(TOP)/cts.odb
 	cd $(TOP) && STAGE=route STAGE_IN=$(TOP)/cts.odb \
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/route.tcl > route.log 2>&1 || (rm -f $@; tail -20 route.log; exit 1)
 
+# Routed ECO: repair on the extraction, route again what changed
+$(TOP)/stamps/eco.sum: flow/common/eco.tcl $(TOP_TCL) FORCE
+	$(stamp)
+
+$(TOP)/eco.odb: $(TOP)/stamps/eco.sum $(TOP)/route.odb
+	cd $(TOP) && STAGE=eco STAGE_IN=$(TOP)/route.odb ROUTED=$(TOP)/route \
+	  $(TOP_PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco.log 2>&1 || (rm -f $@; tail -20 eco.log; exit 1)
+
 # Fill, netlist and parasitics
 $(TOP)/stamps/final.sum: flow/top/final.tcl flow/top/clock_report.tcl $(TOP_TCL) FORCE
 	$(stamp)
 
-$(TOP)/final.odb: $(TOP)/stamps/final.sum $(TOP)/route.odb
-	cd $(TOP) && STAGE=final STAGE_IN=$(TOP)/route.odb \
+$(TOP)/final.odb: $(TOP)/stamps/final.sum $(TOP)/eco.odb
+	cd $(TOP) && STAGE=final STAGE_IN=$(TOP)/eco.odb \
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/final.tcl > final.log 2>&1 || (rm -f $@; tail -20 final.log; exit 1)
 
 $(TOP)/final.def $(TOP)/ssu_top.v $(TOP)/ssu_top.spef: $(TOP)/final.odb
@@ -123,11 +132,11 @@ top-check: $(TOP)/place.odb
 	  --settings $(FLOW_SETTINGS) $(TOP_SETTINGS) --tech $(TECH_TCL) --part-lef $(TOP_PART_LEF)
 
 # Figures of the routed layout against the gate
-top-gate: $(TOP)/route.odb
-	python3 scripts/flow_gate.py ssu_top --results $(TOP)
+top-gate: $(TOP)/eco.odb
+	python3 scripts/flow_gate.py ssu_top --results $(TOP) --stage eco
 
 # Everything that CI holds the top to
-top-ci: top-route top-early top-check top-gate
+top-ci: top-eco top-early top-check top-gate
 
 # Append the figures of the last stage to the run table
 top-record:

@@ -1,6 +1,10 @@
 # Partition sign-off
 include = "signoff/ssu_part.limits.toml"
 design = "designs/ssu_part.json"
+# The workload and the gate-level runs simulate six partitions of about 95,000
+# cells each: the workload alone took over the 40-minute time-out in the first
+# full run, so every time-out is tripled
+patience = 3
 
 [files]
 synth = "build/ssu_part/synth/ssu_part.v"

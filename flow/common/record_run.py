@@ -7,7 +7,7 @@ import json
 import re
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "final"]
 HEADER = ["run", "level", "stage", "wns_ps", "tns_ps", "hold_wns_ps", "overflow", "drc", "cell_area_um2", "cells"]
 
 

@@ -25,10 +25,13 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom-$clock_
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
 global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt
 
-# Repair timing on global routes
+# Repair setup on global routes
+# Hold waits for the routed ECO's extraction: on global routes the gated
+# clock branches of the crossbar read up to 110 ps later at the fast corner
+# than once extracted, and hold repair here put 9,628 buffers (11 on some
+# partition outputs) where the extraction needs none (top_real9).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_global_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt

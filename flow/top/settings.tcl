@@ -48,10 +48,14 @@ set top_pad_cell BUFx2_ASAP7_75t_L
 set top_pad_delay 17.5
 set top_register_tolerance 10.0
 # The top's registers are clocked this much after the partitions' mean
-# register. The partitions' own trees spread by 50 to 65 ps, and the crossbar's
-# paths from partition outputs and its hold paths into partition inputs
-# both gain from a later top.
-set top_register_lead 40.0
+# register (before, where negative). At +40 ps (top_real8b, on the part_real7
+# views) hold repair put 12,500 buffers on the partition outputs into the
+# crossbar's input registers, whose fast-corner clock-to-output is only 200
+# to 230 ps after the partition pin, and those buffers sat on the ready paths
+# too. The partition inputs need only about 100 ps of hold after the pin, so
+# an earlier top costs them nothing, and the crossbar's setup paths from
+# partition outputs keep about 150 ps once the hold buffers are gone.
+set top_register_lead -15.0
 set top_tap_slew 20.0
 # The chain order walks every scan port, and the partitions' chains end at
 # their first pin.
