@@ -3,10 +3,10 @@
 module crossbar_output #(
   parameter int SOURCES = 7,
   parameter int WIDTH = 8,
-  // The ready comes from a partition across the spine. A second entry then
-  // takes each packet that the output register can't, so that the sources'
-  // taken and everything behind them see only local registers, and the
-  // ready reaches only this stage's own registers.
+  // The ready comes from a partition across the spine. Two entries then
+  // take packets on local terms, so that the sources' taken and everything
+  // behind them see only local registers, and the ready reaches only the
+  // count and the read slot.
   parameter bit FAR_READY = 1'b0
 ) (
   input  logic clk,
@@ -25,7 +25,6 @@ module crossbar_output #(
   logic load;
   logic [SOURCES-1:0] grant;
   logic [WIDTH-1:0] selected;
-  logic data_clk;
 
   // A packet is taken from the granted source whenever load is high
   assign taken = grant & {SOURCES{load}};
@@ -50,60 +49,59 @@ module crossbar_output #(
 
   // The data registers have no reset: the valid bits qualify them everywhere
   if (FAR_READY) begin : g_far_ready
-    logic out_free;
-    logic skid_valid;
-    logic [WIDTH-1:0] skid_data;
-    logic skid_clk;
+    logic [1:0] count;
+    logic write_slot;
+    logic read_slot;
+    logic push;
+    logic pop;
+    logic [WIDTH-1:0] slot_data [2];
 
-    // Take a packet whenever the second entry is empty; the output register
-    // is free when it is empty or its packet leaves
-    assign load = ~skid_valid;
-    assign out_free = ~out_valid | out_ready;
+    // Two entries in a ring: a packet is taken while one is free, and the
+    // output shows the older one. The ready moves only the count and the
+    // read slot; the data registers load on local terms alone.
+    assign load = count != 2'd2;
+    assign push = load & (|request);
+    assign pop = out_valid & out_ready;
+    assign out_valid = count != 2'd0;
+    assign out_data = slot_data[read_slot];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        out_valid <= 1'b0;
-        skid_valid <= 1'b0;
+        count <= 2'd0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
       end else begin
-        if (out_free) begin
-          out_valid <= skid_valid | (|request);
+        count <= count + {1'b0, push} - {1'b0, pop};
+        if (push) begin
+          write_slot <= ~write_slot;
         end
-        if (skid_valid) begin
-          if (out_free) begin
-            skid_valid <= 1'b0;
-          end
-        end else if ((|request) && !out_free) begin
-          skid_valid <= 1'b1;
+        if (pop) begin
+          read_slot <= ~read_slot;
         end
       end
     end
 
-    // The second entry loads each new packet; only a stalled output keeps it
-    clock_gate u_skid_gate (
-      .clk(clk),
-      .enable(load && (|request)),
-      .test_enable(scan_en),
-      .gated_clk(skid_clk)
-    );
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic slot_clk;
 
-    always_ff @(posedge skid_clk) begin
-      skid_data <= selected;
-    end
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(push && (write_slot == 1'(slot))),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
 
-    // The output register takes the waiting packet first, else the new one
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(skid_valid || (|request)),
-      .test_enable(scan_en),
-      .gated_clk(data_clk)
-    );
+      logic [WIDTH-1:0] data;
 
-    always_ff @(posedge data_clk) begin
-      if (out_free) begin
-        out_data <= skid_valid ? skid_data : selected;
+      always_ff @(posedge slot_clk) begin
+        data <= selected;
       end
+
+      assign slot_data[slot] = data;
     end
   end else begin : g_near_ready
+    logic data_clk;
+
     // The arbiter works on local registers only, and the ready from the
     // near end joins at the last gate
     assign load = ~out_valid | out_ready;

@@ -38,7 +38,6 @@ module packet_decoder
   logic packet_valid;
   logic [PACKET_BITS-1:0] packet;
   logic packet_clk;
-  logic load_packet;
   logic packet_done;
   packet_header_t header;
   in_tag_t tag;
@@ -64,7 +63,6 @@ module packet_decoder
   end
 
   // Decode register
-  assign load_packet = in_valid & in_ready;
   assign in_ready = enabled & (~packet_valid | packet_done);
 
   always_ff @(posedge clk) begin
@@ -75,17 +73,20 @@ module packet_decoder
     end
   end
 
+  // The packet register's clock runs while the FIFO offers a packet, and
+  // in_ready selects the new packet at the register. in_ready comes from the
+  // crossbar's taken through the packet's own decoding, too late for a clock
+  // gate's enable, whose setup time and early clock left it 4 ps short
+  // (top_real10). The register has no reset: packet_valid qualifies it.
   clock_gate u_packet_gate (
     .clk(clk),
-    .enable(load_packet || !rst_n),
+    .enable(in_valid),
     .test_enable(scan_en),
     .gated_clk(packet_clk)
   );
 
   always_ff @(posedge packet_clk) begin
-    if (!rst_n) begin
-      packet <= '0;
-    end else begin
+    if (in_ready) begin
       packet <= in_data;
     end
   end
