@@ -75,6 +75,9 @@ set route_hold_margin 5
 # margins on the routed extraction.
 set eco_setup_margin 5
 set eco_hold_margin 8
+# Sign-off's slew limit equals the cells' own; the ECO keeps this much
+# (percent) below it
+set eco_slew_margin 10
 # Rounds of detailed routing, and the reach around each violation within
 # which cells' nets route again
 set eco_route_rounds 3

@@ -5,7 +5,8 @@
 # then hold), and routes again only the nets whose pins changed or moved and
 # the nets on which detailed routing left a violation. With nothing to
 # repair and no violation it saves the routed layout unchanged, so the
-# finishing stage always reads the ECO's output.
+# finishing stage always reads the ECO's output. Slews and loads are always
+# repaired to a margin under their limits.
 
 source $::env(FLOW_ROOT)/flow/common/open.tcl
 set block [ord::get_db_block]
@@ -175,9 +176,17 @@ set violations [violation_nets $routed.drc.rpt]
 lassign $kit_signal_layers($level) bottom_layer top_layer
 lassign $kit_clock_layers($level) clock_bottom clock_top
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom-$clock_top
-set repair [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin}]
+# Slews and loads are always repaired again, to a margin under the limit:
+# sign-off's slew limit equals the cells' own, and the extraction let one
+# hold cell's input pass it by 5% (part_real8)
+set repair 1
 if {$repair} {
   global_route -start_incremental
+  set repair_args {}
+  if {[info exists tool_repair_args]} {
+    set repair_args $tool_repair_args
+  }
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin {*}$repair_args
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }

@@ -46,6 +46,10 @@ def main():
         overflow = "0" if not found or found[-1][1] == "all have free tracks" else found[-1][0]
         counts = re.findall(r"Number of violations = (\d+)", text)
         drc = counts[-1] if counts else ""
+    # The routed ECO's record, where there is one, holds the last violations
+    eco = results / "eco.json"
+    if stage == "final" and eco.exists():
+        drc = str(json.loads(eco.read_text()).get("drc_violations", drc))
     if "drc_violations" in figures:
         drc = str(figures["drc_violations"])
 
