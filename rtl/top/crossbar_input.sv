@@ -16,33 +16,32 @@ module crossbar_input #(
   input  logic hold_taken
 );
 
-  logic enabled;
   logic capture;
+  logic next_valid;
   logic data_clk;
 
-  // One entry, so the ready sent back is a plain register output
-  assign in_ready = enabled & ~hold_valid;
+  // One entry. The ready sent back and the valid held are both register
+  // outputs, since both cross the spine to the partition or the switch.
   assign capture = in_valid & in_ready;
+  assign next_valid = capture | (hold_valid & ~hold_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enabled <= 1'b0;
+      in_ready <= 1'b0;
       hold_valid <= 1'b0;
     end else begin
-      enabled <= 1'b1;
-      if (capture) begin
-        hold_valid <= 1'b1;
-      end else if (hold_taken) begin
-        hold_valid <= 1'b0;
-      end
+      in_ready <= ~next_valid;
+      hold_valid <= next_valid;
     end
   end
 
-  // The data register has no reset: hold_valid qualifies it everywhere, and
-  // a reset term would put a gate and the reset tree on every bit
+  // The data register loads whenever the entry is free, whether or not a
+  // packet comes: hold_valid qualifies it everywhere, and the partition's
+  // valid, which arrives late from across the spine, stays off the clock
+  // gate's enable. It has no reset for the same reason.
   clock_gate u_gate (
     .clk(clk),
-    .enable(capture),
+    .enable(in_ready),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );

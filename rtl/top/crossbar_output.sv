@@ -6,7 +6,7 @@ module crossbar_output #(
   // The ready comes from a partition across the spine. Two entries then
   // take packets on local terms, so that the sources' taken and everything
   // behind them see only local registers, and the ready reaches only the
-  // count and the read slot.
+  // count, the valid and the read slots.
   parameter bit FAR_READY = 1'b0
 ) (
   input  logic clk,
@@ -49,29 +49,35 @@ module crossbar_output #(
 
   // The data registers have no reset: the valid bits qualify them everywhere
   if (FAR_READY) begin : g_far_ready
+    // One copy of the read slot for each 32 data bits, so that no copy's
+    // fan-out slows the path to the partition's pins
+    localparam int COPIES = (WIDTH + 31) / 32;
+
     logic [1:0] count;
+    logic [1:0] next_count;
     logic write_slot;
-    logic read_slot;
+    logic [COPIES-1:0] read_slot;
     logic push;
     logic pop;
     logic [WIDTH-1:0] slot_data [2];
 
     // Two entries in a ring: a packet is taken while one is free, and the
-    // output shows the older one. The ready moves only the count and the
-    // read slot; the data registers load on local terms alone.
+    // output shows the older one. The ready moves only the count, the valid
+    // and the read slots; the data registers load on local terms alone.
     assign load = count != 2'd2;
     assign push = load & (|request);
     assign pop = out_valid & out_ready;
-    assign out_valid = count != 2'd0;
-    assign out_data = slot_data[read_slot];
+    assign next_count = count + {1'b0, push} - {1'b0, pop};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= 2'd0;
+        out_valid <= 1'b0;
         write_slot <= 1'b0;
-        read_slot <= 1'b0;
+        read_slot <= '0;
       end else begin
-        count <= count + {1'b0, push} - {1'b0, pop};
+        count <= next_count;
+        out_valid <= next_count != 2'd0;
         if (push) begin
           write_slot <= ~write_slot;
         end
@@ -83,6 +89,7 @@ module crossbar_output #(
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
       logic slot_clk;
+      logic [WIDTH-1:0] data;
 
       clock_gate u_gate (
         .clk(clk),
@@ -91,13 +98,15 @@ module crossbar_output #(
         .gated_clk(slot_clk)
       );
 
-      logic [WIDTH-1:0] data;
-
       always_ff @(posedge slot_clk) begin
         data <= selected;
       end
 
       assign slot_data[slot] = data;
+    end
+
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+      assign out_data[bit_index] = read_slot[bit_index / 32] ? slot_data[1][bit_index] : slot_data[0][bit_index];
     end
   end else begin : g_near_ready
     logic data_clk;
