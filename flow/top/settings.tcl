@@ -42,7 +42,11 @@ set top_swap_buffer BUFx2_ASAP7_75t_L
 # most of each stage.
 set cts_clock_layer M6
 set top_trunk_buffer BUFx16f_ASAP7_75t_SL
-set top_trunk_step 130.0
+# A trunk buffer every 170 um (six buffers) reached the far partitions 7 ps
+# sooner at the clock tree than every 130 um (seven), and 20 ps sooner than
+# every 230 um (four); BUFx24 in place of BUFx16f was 26 ps later, its input
+# load slowing each stage before it (top_real11 trials).
+set top_trunk_step 170.0
 set top_tap_buffer BUFx12f_ASAP7_75t_SL
 set top_pad_cell BUFx2_ASAP7_75t_L
 set top_pad_delay 17.5
