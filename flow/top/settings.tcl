@@ -42,11 +42,10 @@ set top_swap_buffer BUFx2_ASAP7_75t_L
 # most of each stage.
 set cts_clock_layer M6
 set top_trunk_buffer BUFx16f_ASAP7_75t_SL
-# A trunk buffer every 170 um (six buffers) reached the far partitions 7 ps
-# sooner at the clock tree than every 130 um (seven), and 20 ps sooner than
-# every 230 um (four); BUFx24 in place of BUFx16f was 26 ps later, its input
-# load slowing each stage before it (top_real11 trials).
-set top_trunk_step 170.0
+# A buffer every 130 um. Every 170 um read 7 ps sooner at the clock tree but
+# 22 ps later once routed (355 ps, top_real11); every 230 um and BUFx24 in
+# place of BUFx16f were slower already at the clock tree.
+set top_trunk_step 130.0
 set top_tap_buffer BUFx12f_ASAP7_75t_SL
 set top_pad_cell BUFx2_ASAP7_75t_L
 set top_pad_delay 17.5
