@@ -41,7 +41,7 @@ Units
      - ``core_reset``
      - Synchronizers for both pins in ``core_clk`` and registered copies of the core reset for each group of units.
 
-Registers that load rarely (FIFO entries, queue entries, configuration, and the wide data registers of the crossbar) are clocked through ``clock_gate``. The synthesis estimate of the top alone, with the partitions as black boxes, is 29,730 cells, of which 11,207 are flip-flops and 91 are clock gates.
+Registers that load rarely (FIFO entries, queue entries, configuration, and the wide data registers of the crossbar) are clocked through ``clock_gate``. The synthesis of the top alone, with the partitions as black boxes, gives 27,796 cells (top_real12).
 
 Halo crossbar
 -------------
@@ -73,7 +73,7 @@ Each channel has its own valid/ready path through the switch, so traffic on one 
      - ``PKT_SMEARED`` on ``fab_out``
      - 10-bit tag and 192-bit link
 
-Every port from a partition enters a one-entry input register, whose ready is the inverse of its valid flag. A partition can therefore send on one port at most every second cycle, which is far above the halo and write-back rates. Every destination has an output register that loads whenever it is empty or its ready is high, so ``xb_in`` and ``xb_req_in`` can take one transfer each cycle. Between the two registers there is only the selection logic, and the ready from a partition enters the switch at the last gate before the output register.
+Every port from a partition enters a one-entry input register, whose ready is a register that is high while the entry is free. A partition can therefore send on one port at most every second cycle, which is far above the halo and write-back rates. The input register's data load whenever the entry is free, valid or not, so that the partition's valid, which comes from across the spine, stays off the clock gate's enable. Every destination in a partition (``xb_in`` and ``xb_req_in``) has a two-entry ring: a transfer is taken while an entry is free, the output shows the older entry, and ``out_valid`` is a register. The partition's ready moves only the ring's count, its valid and its read slot, of which there is a copy for every 32 data bits, so that no ready from a partition reaches the switch, the sources' input registers or the fabric decoder. Destinations in the top (the fabric's request, response and write-back paths) keep one output register that loads whenever it is empty or its ready is high. Between the input registers and the output stages there is only the selection logic. The data registers of the crossbar and the decoder's packet register have no reset; their valid bits qualify them everywhere.
 
 Arbitration
 ~~~~~~~~~~~

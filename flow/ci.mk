@@ -14,14 +14,14 @@ ci-model:
 	python3 model/vectors.py --check
 	python3 scripts/make_designs.py --check
 
-# Lock, design and testbench at both levels, with mutants
+# Lock, design, testbench, coverage (from RTL freeze on) and mutants at both levels
 ci-function: ci-function-part ci-function-top
 
 ci-function-part:
-	signoff run signoff/ssu_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ssu_part
+	signoff run signoff/ssu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ssu_part
 
 ci-function-top:
-	signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ssu_top
+	signoff run signoff/ssu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ssu_top
 
 # Layout at full size through detailed routing, with its gates
 ci-flow: part-ci top-ci

@@ -28,7 +28,7 @@ TOP_ENV := DESIGN=ssu_top LEVEL=top RESULTS=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(TO
 TOP_PNR_RUN = $(TOP_ENV) $(PNR_RUN)
 
 # The top's stages run on 6 threads
-$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: THREADS := 6
+$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco2.odb $(TOP)/final.odb: THREADS := 6
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-bumps top-early top-check top-gate \
   top-ci top-record
@@ -37,7 +37,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/eco.odb
+top-eco: $(TOP)/eco2.odb
 top-final: $(TOP)/final.odb $(TOP)/ssu_top.gds $(TOP)/final.png
 top-bumps: $(TOP_POWER)
 
@@ -103,8 +103,16 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco.sum $(TOP)/route.odb
 $(TOP)/stamps/final.sum: flow/top/final.tcl flow/top/clock_report.tcl $(TOP_TCL) FORCE
 	$(stamp)
 
-$(TOP)/final.odb: $(TOP)/stamps/final.sum $(TOP)/eco.odb
-	cd $(TOP) && STAGE=final STAGE_IN=$(TOP)/eco.odb \
+# A second ECO round, on the first one's extraction
+# At the top the first round's repair moves thousands of nets, and what they
+# leave (top_real12: 8.6 ps of setup and 18.6 ps of hold) needs a round of
+# its own.
+$(TOP)/eco2.odb: $(TOP)/stamps/eco.sum $(TOP)/eco.odb
+	cd $(TOP) && STAGE=eco2 STAGE_IN=$(TOP)/eco.odb ROUTED=$(TOP)/eco \
+	  $(TOP_PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco2.log 2>&1 || (rm -f $@; tail -20 eco2.log; exit 1)
+
+$(TOP)/final.odb: $(TOP)/stamps/final.sum $(TOP)/eco2.odb
+	cd $(TOP) && STAGE=final STAGE_IN=$(TOP)/eco2.odb \
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/final.tcl > final.log 2>&1 || (rm -f $@; tail -20 final.log; exit 1)
 
 $(TOP)/final.def $(TOP)/ssu_top.v $(TOP)/ssu_top.spef: $(TOP)/final.odb
@@ -132,8 +140,8 @@ top-check: $(TOP)/place.odb
 	  --settings $(FLOW_SETTINGS) $(TOP_SETTINGS) --tech $(TECH_TCL) --part-lef $(TOP_PART_LEF)
 
 # Figures of the routed layout against the gate
-top-gate: $(TOP)/eco.odb
-	python3 scripts/flow_gate.py ssu_top --results $(TOP) --stage eco
+top-gate: $(TOP)/eco2.odb
+	python3 scripts/flow_gate.py ssu_top --results $(TOP) --stage eco2
 
 # Everything that CI holds the top to
 top-ci: top-eco top-early top-check top-gate

@@ -36,3 +36,15 @@ top_real7_cts,ssu_top,cts,-20.4,-25.2,15.0,,,7750.4,48774
 top_real7_route,ssu_top,route,-32.7,-202.6,-22.5,0,0,9097.6,59218
 top_real8_route,ssu_top,route,-54.4,-1047.4,-23.4,0,0,9520.8,63828
 part_real7,ssu_part,final,11.3,0.0,8.3,0,0,16869.6,93650
+part_real8,ssu_part,final,5.0,0.0,8.9,0,0,17096.7,96675
+part_real9,ssu_part,final,5.8,0.0,7.9,0,0,17096.8,96677
+top_real8b_route,ssu_top,route,-46.0,-260.5,-2.2,,0,9351.4,61479
+top_real9_route,ssu_top,route,-42.3,-112.7,-19.4,,0,9043.8,59810
+top_real9_eco,ssu_top,eco,-43.2,-77.2,0.7,,0,9138.3,61017
+top_real10_cts,ssu_top,cts,45.1,0.0,15.0,,,8499.2,53132
+top_real10_route,ssu_top,route,-147.1,-24175.3,-3.0,,,9489.4,58109
+top_real10b_route,ssu_top,route,0.7,0.0,-15.8,,0,9097.6,52714
+top_real10b_eco,ssu_top,eco,-3.9,-4.7,12.3,,0,9246.8,54816
+top_real11_cts,ssu_top,cts,51.6,0.0,15.0,,,8228.3,47552
+top_real11_route,ssu_top,route,-69.3,-6050.5,-37.2,,0,9197.8,54031
+top_real12,ssu_top,final,4.8,0.0,12.9,0,0,9512.1,57318

@@ -12,6 +12,13 @@ source $::env(FLOW_ROOT)/flow/common/open.tcl
 set block [ord::get_db_block]
 set routed $::env(ROUTED)
 
+# A later round (a stage named eco2 and on) repairs timing alone and routes
+# only the nets it changed. At the top a second round that also repaired
+# slews and freed the neighbours' nets moved 29,700 nets, and the router sat
+# at 947 violations after ten minutes; without both, 1,708 nets routed clean
+# in three minutes (top_real12).
+set first_round [expr {$stage eq "eco"}]
+
 # Nets named by the router's violations
 proc violation_nets {path} {
   set names {}
@@ -186,7 +193,9 @@ if {$repair} {
   if {[info exists tool_repair_args]} {
     set repair_args $tool_repair_args
   }
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin {*}$repair_args
+  if {$first_round} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin {*}$repair_args
+  }
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -205,7 +214,10 @@ if {$repair} {
 }
 set changed [changed_nets $block $before]
 # A new or larger cell can wall in the pins of its neighbours' nets
-set neighbours [nets_under $block $::changed_boxes $eco_route_reach]
+set neighbours {}
+if {$first_round} {
+  set neighbours [nets_under $block $::changed_boxes $eco_route_reach]
+}
 set reroute [lsort -unique [concat $changed $neighbours $violations]]
 puts "eco: [llength $changed] nets changed by repair, [llength $neighbours] beside them, [llength $violations] nets with router violations"
 

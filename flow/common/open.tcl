@@ -57,7 +57,7 @@ proc read_constraints {path} {
 
 # Read constraints
 # clock_tree_built tells the port budgets to count from the built tree.
-set ::clock_tree_built [expr {$stage in {route eco final views}}]
+set ::clock_tree_built [expr {$stage in {route final views} || [string match eco* $stage]}]
 read_constraints $::env(SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

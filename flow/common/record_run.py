@@ -7,7 +7,7 @@ import json
 import re
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "final"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "eco2", "final"]
 HEADER = ["run", "level", "stage", "wns_ps", "tns_ps", "hold_wns_ps", "overflow", "drc", "cell_area_um2", "cells"]
 
 
@@ -47,9 +47,10 @@ def main():
         counts = re.findall(r"Number of violations = (\d+)", text)
         drc = counts[-1] if counts else ""
     # The routed ECO's record, where there is one, holds the last violations
-    eco = results / "eco.json"
-    if stage == "final" and eco.exists():
-        drc = str(json.loads(eco.read_text()).get("drc_violations", drc))
+    for name in ("eco.json", "eco2.json"):
+        eco = results / name
+        if stage == "final" and eco.exists():
+            drc = str(json.loads(eco.read_text()).get("drc_violations", drc))
     if "drc_violations" in figures:
         drc = str(figures["drc_violations"])
 

@@ -198,7 +198,7 @@ proc stage_report {stage {margin 0}} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     lappend figures {*}[clock_figures]
   }
-  if {$stage in {route eco final}} {
+  if {$stage in {route final} || [string match eco* $stage]} {
     lappend figures {*}[route_figures $stage]
   }
   if {[info exists ::parasitics]} {

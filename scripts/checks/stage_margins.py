@@ -15,7 +15,7 @@ STAGES = [
     ("placement", ["place.json"], "place_setup_margin"),
     ("clock tree", ["cts.json"], "cts_setup_margin"),
     ("routing", ["route.json"], "route_setup_margin"),
-    ("routed ECO", ["eco.json"], "route_setup_margin"),
+    ("routed ECO", ["eco2.json", "eco.json"], "route_setup_margin"),
 ]
 
 
