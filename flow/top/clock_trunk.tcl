@@ -94,7 +94,7 @@ for {set index 0} {$index <= $steps} {incr index} {
   if {$index == 0} {
     set y [expr {$spine_low + 0.5}]
   }
-  set net [odb::dbNet_create $block "core_clk_trunk_$index"]
+  set net [odb::dbNet_create $block "core_clk_trunk_net_$index"]
   $net setSigType CLOCK
   lappend trunk [list [add_buffer $trunk_master "core_clk_trunk_$index" $x $y $previous $net] $x $net]
   set previous $net
