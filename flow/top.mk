@@ -28,7 +28,10 @@ TOP_ENV := DESIGN=ssu_top LEVEL=top RESULTS=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(TO
 TOP_PNR_RUN = $(TOP_ENV) $(PNR_RUN)
 
 # The top's stages run on 6 threads
-$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco2.odb $(TOP)/final.odb: THREADS := 6
+# private keeps the setting from the partition's stages, which a top target
+# builds as its prerequisites: they ran on 6 threads once and gave another
+# layout than their own 8.
+$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco2.odb $(TOP)/final.odb: private THREADS := 6
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-bumps top-early top-check top-gate \
   top-ci top-record

@@ -41,3 +41,44 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flops to scan flops and stitches its chains by clock domain after placement"
+
+# Reserved header bits
+[[allow]]
+what = "unread_input"
+names = ["fab_in_data[192]", "fab_in_data[193]", "fab_in_data[194]", "fab_in_data[195]", "fab_in_data[196]", "fab_in_data[197]", "fab_in_data[198]", "fab_in_data[199]", "fab_in_data[200]", "fab_in_data[201]", "fab_in_data[202]", "fab_in_data[203]", "fab_in_data[204]", "fab_in_data[205]", "fab_in_data[206]", "fab_in_data[207]", "fab_in_data[208]", "fab_in_data[209]", "fab_in_data[210]", "fab_in_data[211]", "fab_in_data[212]", "fab_in_data[213]", "fab_in_data[214]", "fab_in_data[215]", "fab_in_data[216]", "fab_in_data[217]", "fab_in_data[218]", "fab_in_data[219]", "fab_in_data[220]", "fab_in_data[221]", "fab_in_data[222]", "fab_in_data[223]", "fab_in_data[224]", "fab_in_data[225]", "fab_in_data[226]"]
+reason = "bits [226:192] of a packet header are reserved: the fabric sends them as 0 and the top ignores them on input (doc/interface.rst, packet format)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_port.u_in_fifo.read_gray", "u_fabric_port.u_in_fifo.write_gray", "u_fabric_port.u_out_fifo.read_gray", "u_fabric_port.u_out_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer of the other clock (doc/top.rst, fabric port)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "u_fabric_port.u_in_fifo.read_active"]
+reason = "the reset pins, asynchronous by the specification, and the input FIFO's read-side active flag reach only reset synchronizers (asynchronous assertion, synchronous release) and a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_port.u_out_fifo.g_entry[*].entry_data"]
+to = ["u_fabric_port.out_data_q"]
+reason = "output FIFO words, read on fabric_clk only after the write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_port.u_in_fifo.g_entry[*].entry_data"]
+to = ["u_decoder.packet"]
+reason = "input FIFO words, read on core_clk only after the write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_part*.part_rst_n"]
+reason = "part_rst_n follows the reset pins directly only with scan_mode at 1 (test); with scan_mode at 0 its multiplexer takes the registered, synchronized core reset, so in func mode the pins reach the partitions through the synchronizers alone"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan data, shifted only with scan_en at 1 in the shift mode; in func mode scan_en is 0 and the partitions' scan inputs are not read"
