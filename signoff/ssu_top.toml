@@ -50,6 +50,12 @@ reason = "bits [226:192] of a packet header are reserved: the fabric sends them 
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_part*.part_rst_n"]
+reason = "part_rst_n follows the reset pins directly only with scan_mode at 1 (test); with scan_mode at 0 its multiplexer takes the registered, synchronized core reset, so in func mode the pins reach the partitions through the synchronizers alone"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_fabric_port.u_in_fifo.read_gray", "u_fabric_port.u_in_fifo.write_gray", "u_fabric_port.u_out_fifo.read_gray", "u_fabric_port.u_out_fifo.write_gray"]
 reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer of the other clock (doc/top.rst, fabric port)"
@@ -70,12 +76,6 @@ scheme = "qualified"
 from = ["u_fabric_port.u_in_fifo.g_entry[*].entry_data"]
 to = ["u_decoder.packet"]
 reason = "input FIFO words, read on core_clk only after the write pointer has passed its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_part*.part_rst_n"]
-reason = "part_rst_n follows the reset pins directly only with scan_mode at 1 (test); with scan_mode at 0 its multiplexer takes the registered, synchronized core reset, so in func mode the pins reach the partitions through the synchronizers alone"
 
 [[crossing]]
 scheme = "static"
