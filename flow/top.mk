@@ -41,7 +41,7 @@ top-place: $(TOP)/place.odb $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco2.odb
-top-final: $(TOP)/final.odb $(TOP)/ssu_top.gds $(TOP)/final.png
+top-final: $(TOP)/final.odb $(TOP)/ssu_top.gds $(TOP)/final.png $(TOP_POWER)
 top-bumps: $(TOP_POWER)
 
 # Synthesis with the partitions as abstracts
