@@ -28,3 +28,8 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version
 
 # Four-state simulation of a testbench file list
 export SIM_RUN = $(SIM) sim
+
+# Four-state simulation of a routed netlist with the kit's cell models
+# Without their specify blocks: the partition's scan shift ran past an hour
+# with them and took nine minutes without (25,149 flops in 8 chains).
+export SIM_NETLIST_RUN = $(SIM) sim -nospecify --threads 4
