@@ -216,46 +216,64 @@ The routing record is timed with extracted parasitics. The table goes to
 Results on the present layouts
 ------------------------------
 
-The partition figures come from its routed layout of the present RTL
-(17,600 cells, against about 50,000 planned), timed with the present SDC. The
-top is not routed yet, so its checks have only been run on the placed top
-with the routed partition inside, which shows that they read the hierarchy but
-gives no figure to judge.
+The partition is part_real9 (78,525 cells after synthesis, 96,677 after
+routing) and the top is top_real12 (57,318 cells) with six copies of it, as
+``make`` builds them. Each row names what was run; figures are at SS unless
+the row says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Partition
-     - Result
+     - Top with six partitions
    * - Scan shift
-     - 8 chains of 466 and 467 flops, 3,735 flops in all, 96 bits each
-     - PASS
+     - 8 chains of 3,141 to 3,144 flops, 25,149 flops, none off a chain, 96
+       bits each arrived as sent: PASS in 9 minutes without the cells'
+       timing blocks (with them the simulation ran past its hour, at 13 GB)
+     - not run: four-state simulation of 605,000 cells, at 13 GB for each
+       96,000-cell partition, does not fit this machine
    * - Reset unknowns
-     - 4,394 samples of 109 control bits, none unknown
-     - PASS
+     - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
+       levels)
+     - (same run)
    * - Flat timing, ``func``
-     - setup 48.7 ps at SS, hold -13.4 ps at SS and -15.4 ps at FF
-     - FAIL
+     - setup +5.8 ps, hold +31.3 ps at SS and +7.9 ps at FF: PASS
+     - core_clk setup +4.8 ps; setup -99.3 ps on the reset pins' bound
+       through the scan-mode bypass of ``part_rst_n``, hold -19.0 ps at FF on
+       ``seq_status[6:4]``: FAIL
    * - Flat timing, ``shift``
-     - hold -12.3 ps at SS and -14.9 ps at FF
-     - FAIL
+     - setup +4,395.5 ps, hold +31.3 ps at SS and +7.9 ps at FF: PASS
+     - hold -233.5 ps at SS and -165.2 ps at FF on paths from the reset pins:
+       FAIL
    * - Clock insertion
-     - 170 to 213 ps from the pin, 206 ps inside the partition, skew 42.5 ps
-     - PASS
+     - 246.7 to 282.4 ps, skew 35.7 ps: PASS
+     - 544.6 to 635.9 ps, skew 91.4 ps; the trunk reaches each partition's
+       first buffer at 338.8 to 357.0 ps against 330: FAIL
    * - Floorplan
-     - utilization 16.9%, SLVT 2.5%, every pin and macro in place
-     - FAIL
-   * - Layer RC, flow values
-     - capacitance -6.8%, slack 16.7 ps apart
-     - FAIL
-   * - Layer RC, fitted values
-     - capacitance -0.8%, slack 22.0 ps apart
-     - FAIL
+     - SLVT 12.7%, every pin and macro in place: PASS
+     - channels, pins, SLVT 30.3%: PASS
+   * - Layer RC
+     - capacitance -9.6% (wire alone -19.3%), slack 69.7 ps apart at
+       ``u_writeback.entry_q[200]``: FAIL
+     - capacitance -24.2% (wire alone -31.2%), slack 85.6 ps apart at the
+       crossbar's ring data: FAIL
+   * - Stage margins
+     - synthesis +27.7 ps against 70: FAIL (the placement and clock tree
+       records in the build folder come from a rerun on 6 threads; part_real9
+       placed at +79.2 ps and met 35 ps at the tree with +38.7 ps)
+     - synthesis +132.3, placement +93.0, tree +37.0, ECO +4.8 ps met; the
+       routing stage before the ECO read -27.8 ps: FAIL
 
-The fit brings the capacitance within its limit. The slack stays apart on
-long nets to the ports, which the estimate times on ``M3`` and the router lays
-on ``M5`` and ``M6``.
+The flat misses of the top are all on port and reset paths. The reset bound
+through ``part_rst_n`` runs through an OA222 in which ``scan_mode`` at 0 makes
+the pins' input non-controlling, which static timing does not see. The port
+budgets of the sign-off SDC helper count from the mean clock arrival of the
+design that is loaded, and in the flat design that mean includes the
+partitions' registers; these paths have not yet been compared with the top's
+own sign-off timing. The layer RC fits of ``flow/rc`` were made on earlier
+layouts and were not fitted again: a new fit changes the flow's estimates and
+therefore the layouts that sign-off judged.
 
 Seen to fail
 ------------
@@ -304,7 +322,7 @@ What the checks leave out
 * The scan simulation stubs the SRAMs and clocks both domains on the same
   edges. It proves the chains shift, not that capture works.
 * A driver without parasitics that has no load is only counted, not failed.
-* The scan simulation of the placed top (127,000 cells, 56 chains up to 1,491
-  flops) did not end within 45 minutes, while the partition takes about
-  10 seconds. ``SCAN_TIMEOUT`` (in seconds) sets the limit, and the top's
-  chains have so far only been traced, all 56 complete with 33,603 flops.
+* The scan simulation of the whole unit is not run: the four-state
+  simulator needs about 13 GB for one routed partition, and the top flattens
+  six of them. The top's 56 chains have been traced on earlier layouts.
+  ``SCAN_TIMEOUT`` (in seconds) sets the limit of each simulation.

@@ -42,6 +42,7 @@ check-%: THREADS = $(CHECK_THREADS)
 # Simulator command
 # The scripts add the file list and the top to SIM_RUN from tools/tools.mk.
 SIM_CHECK = $(if $(SIM_RUN),$(SIM_RUN),$(error SIM_RUN is not set in tools/tools.mk))
+SIM_NETLIST_CHECK = $(if $(SIM_NETLIST_RUN),$(SIM_NETLIST_RUN),$(error SIM_NETLIST_RUN is not set in tools/tools.mk))
 
 # Four-state reset simulation
 check-xprop:
@@ -50,12 +51,12 @@ check-xprop:
 
 # Scan shift through every chain
 check-scan-part:
-	SIM_RUN='$(SIM_CHECK)' python3 scripts/checks/scan_shift.py --netlist $(PART_FINAL_NETLIST) --top ssu_part \
+	SIM_RUN='$(SIM_NETLIST_CHECK)' python3 scripts/checks/scan_shift.py --netlist $(PART_FINAL_NETLIST) --top ssu_part \
 	  --chains 8 --clocks core_clk --models $(KIT_MODELS) --lef $(SRAM_LEFS) \
 	  --testbench tests/scan/scan_tb.sv --work $(CHECKS)/scan/part --timeout $(SCAN_TIMEOUT)
 
 check-scan-top:
-	SIM_RUN='$(SIM_CHECK)' python3 scripts/checks/scan_shift.py --netlist $(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST) \
+	SIM_RUN='$(SIM_NETLIST_CHECK)' python3 scripts/checks/scan_shift.py --netlist $(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST) \
 	  --top ssu_top --chains 56 --clocks core_clk fabric_clk --models $(KIT_MODELS) --lef $(SRAM_LEFS) \
 	  --testbench tests/scan/scan_tb.sv --work $(CHECKS)/scan/top --timeout $(SCAN_TIMEOUT)
 

@@ -2,33 +2,32 @@
 
 Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built on the ASAP7 PDK for a core clock of 1.45 GHz. In each sweep it replaces every gauge link U of its lattice with exp(iQ) U, where Q comes from the weighted sum of the six staples around the link and exp(iQ) is evaluated in Cayley-Hamilton form. Six identical hardened partitions (`ssu_part`, each smearing one sub-lattice of up to 4x4x4x4 sites from 11 SRAM macros) sit in two rows on either side of the top level (`ssu_top`), which holds the halo crossbar, the fabric port with its clock-crossing FIFOs, the configuration decoder and the sweep barrier.
 
-![The unit after routing: six partitions in two rows, the spine between them, and the fabric, sequencer and scan pins on the south edge reaching the spine on M7 over u_part1](doc/images/ssu_top.png)
+![The unit after routing (top_real12, drawn by make with flow/top/picture.tcl): six partitions in two rows, the spine between them, and the fabric, sequencer and scan pins on the south edge reaching the spine on M7 over u_part1](doc/images/ssu_top.png)
 
-The design is **not signed off**. Both levels are routed with no router violation and both reach GDS by `make`, but the top (routed on the part_real6 partition views) misses setup and hold after routing, the partition is 1.5 times its planned size, and the first full sign-off run of the partition is not clean. The table gives each target against the last measured figure and the run that made it (`runs/runs.csv`, records in `runs/`); `signoff/pending` lists every open item with its figure and cause. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, so their figures are estimates.
+The design is **not signed off**. Both levels are built by `make` from synthesis through routing, a routed ECO, fill and GDS, with no router violation and with setup and hold met at the flow's corners on the extraction. Each level has had a full `signoff run`; the verdicts and their excerpts are in `runs/signoff_part2.rst` and `runs/signoff_top1.rst`, and `signoff/pending` lists every open item with its figure and cause. The partition is 1.6 times its planned size, the top's clock trunk misses its 330 ps target by up to 27 ps, and the project's flat timing of the whole unit finds port and reset paths that the top alone does not (see Status). The table gives each target against the last measured figure and the run that made it (`runs/runs.csv`, records in `runs/`). Paths that touch the SRAMs rest on the kit's typical-only SRAM views, so their figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup after routing, SS, extracted | 0 ps or more | +11.3 ps (TNS 0) | part_real7 |
-| Partition hold after routing | 0 ps or more | +8.3 ps | part_real7 |
-| Partition placed setup, SS | -34 ps or better (5% of the period), 70 ps stage margin | +85.1 ps | part_real6 |
-| Top setup after routing, SS | 0 ps or more | -32.7 ps (TNS -202.6 ps) | top_real7 |
-| Top hold after routing, FF | 0 ps or more | -22.5 ps | top_real7 |
-| Top placed setup, SS | -34 ps or better | +55.6 ps | top_real7 |
+| Partition setup after routing and ECO, SS, extracted | 0 ps or more | +5.8 ps (TNS 0) | part_real9 |
+| Partition hold after routing and ECO | 0 ps or more | +7.9 ps | part_real9 |
+| Partition placed setup, SS | 70 ps stage margin | +79.2 ps | part_real8 |
+| Top setup after routing and ECO, SS | 0 ps or more | +4.8 ps (TNS 0) | top_real12 |
+| Top hold after routing and ECO | 0 ps or more | +12.9 ps | top_real12 |
+| Top placed setup, SS | 70 ps stage margin | +93.0 ps | top_real12 |
 | Throughput (cycles a link x multipliers) | at most 480 | 216.2 x 2 = 432 | bench `test=workload` |
 | MULTIPLIERS | 2 to 4, nearest 50,000 cells | 2 (72,172 engine cells at 2, 105,820 at 4) | engine synthesis |
-| Partition cells | about 50,000 (ceiling 100,000) | 76,136 after synthesis, 93,650 after routing | part_real7 |
-| Top cells | about 27,000 (ceiling 54,000) | 29,130 after synthesis, 59,218 after routing | top_real7 |
-| Partition outline | about 175 x 155 um | 264.0 x 156.1 um | part_real6 |
-| Die | about 3:2 | 818.1 x 376.9 um (2.17:1) | top_real7 |
-| Partition utilization | 62% | 65.8% after routing | part_real4 |
-| Channels between partitions | at most 12 um | 10.8 um | top_real7 |
-| SLVT share | at most 32% | 17.1% partition, 12.7% top | part_real7, top_real7 |
-| Partition clock insertion | at most 300 ps | 245 to 281 ps, skew 36 ps | part_real7 |
-| Top trunk to partition pins | at most 330 ps | 305 to 320 ps | top_real7 |
-| Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 522 to 614 ps, skew 91.5 ps | top_real7 |
-| Router DRC | none | 0 at both levels | part_real7, top_real7 |
-| Testbench | every run passes | 10 of 10 in 103 s | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | passed at the top, 5 survivors | signoff `--only mutants` |
+| Partition cells | about 50,000 (ceiling 100,000) | 78,525 after synthesis, 96,677 after routing | part_real9 |
+| Top cells | about 27,000 (ceiling 54,000) | 27,796 after synthesis, 57,318 after routing | top_real12 |
+| Partition outline | about 175 x 155 um | 264.0 x 156.1 um | part_real9 |
+| Die | about 3:2 | 818.1 x 376.9 um (2.17:1) | top_real12 |
+| Channels between partitions | at most 12 um | 10.8 um | top_real12 |
+| SLVT share | at most 32% | 12.8% partition, 30.3% top | part_real9, top_real12 |
+| Partition clock insertion | at most 300 ps | 246.7 to 282.4 ps, skew 35.7 ps | part_real9 |
+| Top trunk to partition pins | at most 330 ps | 316.9 to 335.5 ps at the pins (flow), 338.8 to 357.0 ps to each partition's first buffer (flat check) | top_real12 |
+| Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 544.6 to 635.9 ps, skew 91.4 ps (flat check, SS) | top_real12 |
+| Router DRC | none | 0 at both levels | part_real9, top_real12 |
+| Testbench | every run passes | 10 of 10 (about 150 s) | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | see the sign-off records | signoff |
 
 ## What is here
 
