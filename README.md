@@ -59,8 +59,16 @@ Make `build/` a link to a folder with room (the layouts take about 2 GB), then:
 | `make model` | the Murphi protocol models (outside CI) |
 | `make ci` | the test command: models and cases, lock, design, testbench and mutants at both levels, and the flow at full size with its gates |
 
-A stage is redone only when the content of its inputs changes. `signoff run signoff/ssu_part.toml` and then `signoff run signoff/ssu_top.toml` judge the two levels; give `--only` runs their own `--out`. The first full run of the partition is recorded in `runs/signoff_part1.rst`; the top has had only `--early` and the function checks so far.
+A stage is redone only when the content of its inputs changes. Each level's layout runs synthesis, floorplan, placement, clock tree, routing, a routed ECO (two rounds at the top) and finishing; each stage saves its database in `build/`. `signoff run signoff/ssu_part.toml` and then `signoff run signoff/ssu_top.toml` judge the two levels; give `--only` runs their own `--out`. The full runs on the present layouts are recorded in `runs/signoff_part2.rst` and `runs/signoff_top1.rst`.
 
 ## Status
 
-RTL freeze is not declared: the open timing items at the top may still change the crossbar's ready paths and the reset distribution. The engine takes 826 cycles a site at two multipliers (414 at four), and synthesis of its operand sources and microprogram is what makes the partition 1.5 times its plan; a matrix-level sequencer with a smaller operand store is the known way down and is not built. The mutant survivors at the top (stuck bits in the halo request tracker, the busy reset of the top's partition control, a microprogram staging enable, a queue pop and the CORDIC run flag) still want sharper tests.
+**RTL freeze** is declared at commit `90e80b2` ("Register what the crossbar sends across the spine"): the runs of this pass called for the last RTL changes (bounded array reads in the engine; the crossbar's far outputs, input registers and the decoder's packet register at the top), and coverage reaches its 90% of lines and branches at both levels in the full sign-off runs. Later RTL changes need a reason from a report, a review or a failing test.
+
+Sign-off (see `signoff/pending` for every open item and its figure):
+
+* The partition passes 26 checks in its full run, among them setup and hold in both modes at every corner, gate-level simulation, power, DRC, LVS, equivalence with the RTL and mutants. Its static IR drop is 1.04% against its 0.8% share, near a bank's SRAM clock buffer; the grid over the SRAM columns needs more straps.
+* The top's full run: see `runs/signoff_top1.rst`. Its shift mode misses hold and removal from the reset pins into the reset synchronizers (the flow times the functional mode only), four `fab_in_data` inputs meet logic without a port buffer, and the run's crossing and IR entries were completed after it started (the crossings pass in a run of their own).
+* The project's flat timing of the whole unit agrees with the top alone on core_clk setup (+4.8 ps) and finds reset and port paths that the top alone does not; the unit's scan shift is not simulated (memory), and the layer RC correlation and the partition's synthesis margin miss their targets.
+
+The engine takes 826 cycles a site at two multipliers (414 at four), and synthesis of its operand sources and microprogram is what makes the partition 1.6 times its plan; a matrix-level sequencer with a smaller operand store is the known way down and is not built. The mutant checks pass at both levels; the survivors at the top (stuck bits in the halo request tracker, the busy reset of the top's partition control, a microprogram staging enable, a queue pop and the CORDIC run flag) still want sharper tests.
