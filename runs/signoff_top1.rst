@@ -50,7 +50,22 @@ Report lines
     PASS  constrained  19 of 19 items passed, 2962 s
     PASS  sdc          23 of 23 items passed, 2962 s
     PASS  routing      6 of 6 items passed, 3674 s
-    @REST@
+    PASS  mutants      2 of 2 items passed, 3794 s
+            (28 of 30 and 17 of 20 caught; five survivors, listed in the README)
+    FAIL  drc          3 of 5 items passed, 5863 s
+            fail rule/M7.W.2: 1440 of 'Max. horizontal width of M7 : 640nm' at (494.58, 149.55) in ssu_top,
+                 (490.20, 149.94) in ssu_top, (498.95, 149.94) in ssu_top and 1437 more; stock blocks have none
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+                 perpendicular to the M1 length' at (464.62, 187.25) in ssu_top; stock blocks have none
+            note: the deck ran on 631 of the die's 3154 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ssu_part: build/signoff/part_drc/report.json says FAIL
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=28166 power_mw=14.784 setup_slack_ns=0.007118 hold_slack_ns=-0.23084
+             link_multiplier_cycles=432.4 ...
+    SIGNOFF FAIL ssu_top (not signed off): 23 passed; failed: crossings, ir, drc, slack,
+             electrical, levels
 
 The functional mode meets setup and hold at every corner with extracted
 parasitics and 5% OCV, with the partitions timed by their Liberty views.
@@ -89,6 +104,12 @@ Diagnosis
 * ir: the drop peaks in the middle of the spine, at the crossbar's clock
   buffers, 2.38% against the top's 2.2% share. The spine's M8 and M9 mesh
   or its bump pitch must be denser there.
-* levels: the partition's full run on this GDS failed its IR drop.
+* drc: the M7 markers are shapes of 1.39 x 0.26 um running across M7's
+  direction at the spine's south edge near x = 494 um, where the south
+  pins' wires come over u_part1 and u_part2 into the spine; their source
+  (router jogs or pin access) was not traced in this session.
+* levels: the check took the newest partition report on this GDS, a DRC-only
+  run whose pending row no longer matched; the partition's full run failed
+  its IR drop in any case.
 
 Each open item stands in ``signoff/pending`` with its figure.

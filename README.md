@@ -27,7 +27,7 @@ The design is **not signed off**. Both levels are built by `make` from synthesis
 | Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 544.6 to 635.9 ps, skew 91.4 ps (flat check, SS) | top_real12 |
 | Router DRC | none | 0 at both levels | part_real9, top_real12 |
 | Testbench | every run passes | 10 of 10 (about 150 s) | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | see the sign-off records | signoff |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | signoff_part2, signoff_top1 |
 
 ## What is here
 
@@ -68,7 +68,7 @@ A stage is redone only when the content of its inputs changes. Each level's layo
 Sign-off (see `signoff/pending` for every open item and its figure):
 
 * The partition passes 26 checks in its full run, among them setup and hold in both modes at every corner, gate-level simulation, power, DRC, LVS, equivalence with the RTL and mutants. Its static IR drop is 1.04% against its 0.8% share, near a bank's SRAM clock buffer; the grid over the SRAM columns needs more straps.
-* The top's full run: see `runs/signoff_top1.rst`. Its shift mode misses hold and removal from the reset pins into the reset synchronizers (the flow times the functional mode only), four `fab_in_data` inputs meet logic without a port buffer, and the run's crossing and IR entries were completed after it started (the crossings pass in a run of their own).
+* The top passes 23 checks in its full run (`runs/signoff_top1.rst`), among them functional setup and hold at every corner, gate-level simulation, power, LVS, equivalence, coverage and mutants. It fails: shift-mode hold and removal from the reset pins into the reset synchronizers (the flow times the functional mode only); four `fab_in_data` inputs without a port buffer; DRC, 1,440 M7 width markers at the spine's south edge and one V0 marker; IR drop 2.38% against 2.2% in the spine; levels (the partition run is not clean); and crossings and IR as first configured (the crossing entries were added after the run started and pass 8 of 8 in a run of their own, and the bump feed points were regenerated).
 * The project's flat timing of the whole unit agrees with the top alone on core_clk setup (+4.8 ps) and finds reset and port paths that the top alone does not; the unit's scan shift is not simulated (memory), and the layer RC correlation and the partition's synthesis margin miss their targets.
 
 The engine takes 826 cycles a site at two multipliers (414 at four), and synthesis of its operand sources and microprogram is what makes the partition 1.6 times its plan; a matrix-level sequencer with a smaller operand store is the known way down and is not built. The mutant checks pass at both levels; the survivors at the top (stuck bits in the halo request tracker, the busy reset of the top's partition control, a microprogram staging enable, a queue pop and the CORDIC run flag) still want sharper tests.
