@@ -12,8 +12,17 @@ the pending list still named although they passed (the port buffers, the
 hold misses, the DRC row), because the run reads the list when it starts;
 the second one had passed every check up to DRC, gate-level simulation
 included, when it was stopped. The third run, below, went through every
-check in 77 minutes. A fourth run was started with the IR drop listed as
-pending.
+check in 77 minutes. A fourth run, with the IR drop listed as pending, went
+through every check in 91 minutes and ended::
+
+    PASS  mutants      2 of 2 items passed, 5458 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN ssu_part (not signed off): 27 passed; open: ir
+
+and the top's levels check, run on its own afterwards, reads that report::
+
+    OPEN  levels       0 of 1 items passed, 29 s
+            fail ssu_part: build/signoff/ssu_part/report.json says OPEN
 
 Report lines of the third run
 -----------------------------

@@ -67,7 +67,7 @@ A stage is redone only when the content of its inputs changes. Each level's layo
 
 Sign-off (see `signoff/pending` for every open item and its figure):
 
-* The partition passes 26 checks in its full run, among them setup and hold in both modes at every corner, gate-level simulation, power, DRC, LVS, equivalence with the RTL and mutants. Its static IR drop is 1.04% against its 0.8% share, near a bank's SRAM clock buffer; the grid over the SRAM columns needs more straps.
+* The partition's full run ends OPEN (27 checks pass, the IR drop is pending). Among the passes are setup and hold in both modes at every corner, gate-level simulation, power, DRC, LVS, equivalence with the RTL and mutants. Its static IR drop is 1.04% against its 0.8% share, near a bank's SRAM clock buffer; the grid over the SRAM columns needs more straps.
 * The top passes 23 checks in its full run (`runs/signoff_top1.rst`), among them functional setup and hold at every corner, gate-level simulation, power, LVS, equivalence, coverage and mutants. It fails: shift-mode hold and removal from the reset pins into the reset synchronizers (the flow times the functional mode only); four `fab_in_data` inputs without a port buffer; DRC, 1,440 M7 width markers at the spine's south edge and one V0 marker; IR drop 2.38% against 2.2% in the spine; levels (the partition run is not clean); and crossings and IR as first configured (the crossing entries were added after the run started and pass 8 of 8 in a run of their own, and the bump feed points were regenerated).
 * The project's flat timing of the whole unit agrees with the top alone on core_clk setup (+4.8 ps) and finds reset and port paths that the top alone does not; the unit's scan shift is not simulated (memory), and the layer RC correlation and the partition's synthesis margin miss their targets.
 
