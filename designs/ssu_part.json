@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_bits.sv",
+    "rtl/common/test_mux.sv",
     "rtl/memory/sram_256x128.sv",
     "rtl/memory/sram_256x64.sv",
     "rtl/memory/sram_64x256.sv",

@@ -7,7 +7,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SRAM_LEFS := $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x256.lef
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv \
-  models/fakeram7_64x256.sv
+  tb/models/test_mux_cells.sv models/fakeram7_64x256.sv
 
 # Final views of each level
 PART_FINAL_NETLIST ?= $(BUILD)/ssu_part/ssu_part.v

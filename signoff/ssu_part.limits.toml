@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                     # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: the 11 SRAMs and the routed cell area at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42000

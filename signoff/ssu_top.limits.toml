@@ -74,3 +74,8 @@ load_ff = 10
 figure = "link_multiplier_cycles"
 value = "bench_cycles_per_link * bench_multipliers"
 max = 480
+
+# Outline at RTL freeze: six partitions at their outline goal, two rows about 3:2 with the spine and channels
+[[goal]]
+figure = "die_area_um2"
+max = 315000

@@ -23,6 +23,11 @@ module reset_sync (
     end
   end
 
-  assign sync_rst_n = scan_mode ? rst_n : stage2;
+  test_mux u_bypass (
+    .test_mode(scan_mode),
+    .test_in(rst_n),
+    .func_in(stage2),
+    .out(sync_rst_n)
+  );
 
 endmodule

@@ -117,7 +117,12 @@ module ssu_part
     reset_q <= part_rst_n;
   end
 
-  assign rst_n = scan_mode ? part_rst_n : reset_q;
+  test_mux u_reset_bypass (
+    .test_mode(scan_mode),
+    .test_in(part_rst_n),
+    .func_in(reset_q),
+    .out(rst_n)
+  );
 
   // The valid and ready port registers see the pin as well, so that they
   // drop at the first edge of a reset and rise with the rest of the logic.

@@ -48,8 +48,27 @@ module core_reset #(
   end
 
   // In test every reset follows its pins
-  assign logic_rst_n = scan_mode ? {COPIES{pin_rst_n}} : logic_reset_q;
-  assign error_rst_n = scan_mode ? core_rst_n : error_reset_q;
-  assign abort_n = scan_mode ? fabric_rst_n : abort_q;
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_logic
+    test_mux u_bypass (
+      .test_mode(scan_mode),
+      .test_in(pin_rst_n),
+      .func_in(logic_reset_q[copy]),
+      .out(logic_rst_n[copy])
+    );
+  end
+
+  test_mux u_error_bypass (
+    .test_mode(scan_mode),
+    .test_in(core_rst_n),
+    .func_in(error_reset_q),
+    .out(error_rst_n)
+  );
+
+  test_mux u_abort_bypass (
+    .test_mode(scan_mode),
+    .test_in(fabric_rst_n),
+    .func_in(abort_q),
+    .out(abort_n)
+  );
 
 endmodule

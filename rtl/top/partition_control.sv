@@ -35,7 +35,12 @@ module partition_control #(
     part_reset_q <= source_rst_n;
   end
 
-  assign part_rst_n = scan_mode ? pin_rst_n : part_reset_q;
+  test_mux u_bypass (
+    .test_mode(scan_mode),
+    .test_in(pin_rst_n),
+    .func_in(part_reset_q),
+    .out(part_rst_n)
+  );
 
   // Toward the partition
   always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
 rtl/common/ssu_pkg.sv
 rtl/common/clock_gate.sv
+rtl/common/test_mux.sv
+tb/models/test_mux_cells.sv
 rtl/memory/sram_256x128.sv
 rtl/memory/sram_256x64.sv
 rtl/memory/sram_64x256.sv

@@ -16,7 +16,8 @@ TESTS = ["basic", "large", "config", "early_load", "backpressure", "done_order",
 
 def sources():
     common = ROOT / "rtl" / "common"
-    files = [common / "ssu_pkg.sv", common / "clock_gate.sv", common / "reset_sync.sv", common / "sync_bits.sv"]
+    files = [common / "ssu_pkg.sv", common / "clock_gate.sv", common / "reset_sync.sv", common / "sync_bits.sv",
+             common / "test_mux.sv", ROOT / "tb" / "models" / "test_mux_cells.sv"]
     files += sorted((ROOT / "rtl" / "top").glob("*.sv"))
     files += [HERE / "part_model_pkg.sv", HERE / "ICGx2_ASAP7_75t_L.sv", HERE / "ssu_part_model.sv",
               HERE / "ssu_top_unit_tb.sv"]
