@@ -3,7 +3,7 @@ Avellino-SSU specification
 
 Avellino-SSU is the stout link-smearing unit of the lattice QCD accelerator, built on the ASAP7 PDK for a core clock of 1.45 GHz. In one sweep it replaces every gauge link U of its lattice with exp(iQ) U, where Q is built from the weighted sum of the six staples around the link. The chip carries two of these units beside its Dirac-operator engines.
 
-The unit has two levels. Six identical partitions (``ssu_part``, placed as ``u_part0`` to ``u_part5``) each smear one sub-lattice of up to 4x4x4x4 sites. The top (``ssu_top``) connects them to each other and to the chip fabric, decodes configuration packets, runs the sweep barrier and crosses between the core and fabric clocks. Each partition is hardened once and placed six times, and both levels are signed off under these names. The unit holds about 327,000 cells and 66 SRAM macros.
+The unit has two levels. Six identical partitions (``ssu_part``, placed as ``u_part0`` to ``u_part5``) each smear one sub-lattice of up to 4x4x4x4 sites. The top (``ssu_top``) connects them to each other and to the chip fabric, decodes configuration packets, runs the sweep barrier and crosses between the core and fabric clocks. Each partition is hardened once and placed six times, and both levels are signed off under these names. The unit holds about 500,000 cells after synthesis (about 637,000 placed, taps and buffers included) and 66 SRAM macros.
 
 What you see at the ports is specified in :doc:`interface`. The arithmetic of the engine and its one-site schedule are in :doc:`engine`, the units of the partition in :doc:`partition` and those of the top in :doc:`top`, and the model-checked halo, reload and barrier protocol in :doc:`protocol`.
 
@@ -167,21 +167,33 @@ Sizing
 
 ``MULTIPLIERS`` is a parameter of ``ssu_part`` with a default of 4 and an accepted range of 2 to 4. The top never overrides it. Its value is set from the first synthesis of the partition and recorded in :doc:`engine`.
 
-.. list-table:: Cell estimates
+The first estimate was 50,000 cells a partition. Synthesis at ``MULTIPLIERS`` = 2 gives about 78,400, because the engine's operand store and microprogram decode are larger than planned: the engine alone synthesizes to about 72,200 cells, and the banks, fetch, halo, write-back and sweep logic take the other 6,200. Layout adds taps, clock buffers, hold buffers and repair buffers. The table gives the planned size from the last runs (part_real9 and top_real12).
+
+.. list-table:: Planned cells
    :header-rows: 1
 
    * - Level
-     - Cells
+     - After synthesis
+     - Added in layout
+     - After routing
      - Macros
    * - Partition
-     - 50,000 (about 7,500 um2 with scan, clock tree and repair)
+     - 78,400 (25,149 registers)
+     - 7,100 repair, 4,800 taps, 4,700 hold, 2,100 clock
+     - about 96,700 (ceiling 100,000)
      - 11
    * - Top, own logic
-     - 27,000
+     - 27,800
+     - 17,300 repair, 8,700 hold, 3,800 taps, 1,300 clock
+     - about 57,300 (ceiling 54,000)
      - 0
    * - Unit
-     - 327,000
+     - 498,000
+     -
+     - about 637,000
      - 66
+
+The top's repair buffers are mostly on the crossbar's long spine wires, and its hold buffers on the partition inputs. Both are work items of the top's flow rather than of its RTL.
 
 Floorplan
 ---------
@@ -214,21 +226,23 @@ The partition outline follows from its macros. Every SRAM has its pins on one lo
 
 The two banks of each direction are stacked into one column 126 um tall and 16.72 um wide. Two bank columns stand on the west and east edges of the partition with their pins facing inward, and two stand back to back in the middle with their pins facing outward, so each of the two logic regions between them is fed from both sides. The three 64x256 buffers form a fifth column, 140.4 um tall and 33.25 um wide, which stands beside the logic that serves the spine ports, because every halo and write-back link passes between those ports and the buffers. The five columns are 100.1 um wide in all.
 
-.. list-table:: Partition outline at 62% utilization
+The outline is set by two conditions together: the standard cells fill 62% of the core outside the macros, and six partitions with the spine and channels give a die of about 3:2. The die is three partitions and two 10.8 um channels across and two partitions and the 60.5 um spine up, with 2.16 um edges, so its aspect is (3w + 25.9) / (2h + 64.8) for a partition of w x h. At an aspect of 1.5 that makes w about 24 um more than h.
+
+.. list-table:: Partition outline at 62% utilization and a 3:2 die
    :header-rows: 1
 
    * - Item
      - Area (um2)
    * - Macros
      - 13,100
-   * - Standard cells at 62% (7,500 / 0.62)
-     - 12,100
+   * - Standard cells at 62% (about 16,900 after routing, part_real9)
+     - 27,300
    * - Macro halos and pin escape regions
-     - 1,900
-   * - Outline, 175 x 155 um
-     - 27,100
+     - 400
+   * - Outline, about 216 x 193 um
+     - 41,700
 
-The height is the 140.4 um of the buffer column plus a band of about 10 um along the spine edge for the pin escape and about 2 um of halo at the far edge. The width is the 100.1 um of macro columns plus about 75 um of logic. Utilization is the standard-cell area, taps included and fill excluded, over the core area outside the macros. The pin edge of each macro needs an escape region free of other macros, with room for about five hold buffers on each macro input. The 11 macros have 1,651 inputs, so that is about 8,300 buffers of about 0.06 um2 each (``HB1xp67`` is 0.216 x 0.27 um). All partition pins lie on the spine edge, which is the north edge of the partition as drawn, and its clock pin ``core_clk`` is at the middle of that edge.
+The macro columns stand on the far edge, and everything above them is a logic band along the spine edge, about 47 um tall and as wide as the core. The band joins the three logic regions between the columns, so the engine in the middle region can spread sideways above the columns and the pin escape no longer needs its own strip. The ports, the halo service, the write-back port and the link input sit in the band near their pins. The logic regions between the columns are shared by their registers, with at least 12 um each. Utilization is the standard-cell area, taps included and fill excluded, over the core area outside the macros. The pin edge of each macro needs an escape region free of other macros, with room for about five hold buffers on each macro input. The 11 macros have 1,651 inputs, so that is about 8,300 buffers of about 0.06 um2 each (``HB1xp67`` is 0.216 x 0.27 um). All partition pins lie on the spine edge, which is the north edge of the partition as drawn, and its clock pin ``core_clk`` is at the middle of that edge.
 
 The die holds two rows of three partitions, ``u_part0`` to ``u_part2`` in the south row from west to east and ``u_part3`` to ``u_part5`` in the north row. The north row is mirrored about the x axis (MX), so the pin edge of each partition faces the spine between the rows. Channels between partitions are 12 um wide at most and hold no logic. The top's cells are placed in the spine.
 
@@ -241,16 +255,16 @@ The height of the spine is set by the crossbar wires. West of the central switch
      - Derivation
      - Size (um)
    * - Width
-     - 3 x 175 + 2 x 12 channels, with edge margins
-     - about 555
+     - 3 x 216 + 2 x 10.8 channels + 2 x 2.16 edges
+     - about 675
    * - Height
-     - 2 x 155 + 50 spine, with edge margins
-     - about 365
+     - 2 x 193 + 60.5 spine + 2 x 2.16 edges
+     - about 451
    * - Aspect
-     - 555 / 365
-     - 1.52, about 3:2
+     - 675 / 451
+     - 1.50
 
-The fabric port, sequencer and scan pins lie on the south edge below ``u_part1``, about 650 pins in all. They reach the spine on M7 over the south row, which routes only up to M6. Over the 175 um of ``u_part1`` M7 has about 2,700 vertical tracks, and 1,350 at half use. ``fabric_clk`` enters beside the fabric port. ``core_clk`` enters at the southwest corner from the chip spine.
+The fabric port, sequencer and scan pins lie on the south edge below ``u_part1``, about 650 pins in all. They reach the spine on M7 over the south row, which routes only up to M6. Over the 216 um of ``u_part1`` M7 has about 3,300 vertical tracks, and 1,650 at half use. ``fabric_clk`` enters beside the fabric port. ``core_clk`` enters at the southwest corner from the chip spine.
 
 The partition and die figures rest on the macros' abstract views and are estimates until the first floorplan run has placed them.
 
@@ -287,14 +301,18 @@ The insertion delay of the core clock, from the ``core_clk`` pin to every regist
    * - Total
      - 630 ps against 650 ps
 
-The longest trunk branch reaches ``u_part5``. It runs about 152 um north on M7 over ``u_part0``, 466 um east along the spine on M6 and 50 um across the spine. The trunk is balanced so that every partition pin and the top's own registers see the latency of that branch within the skew. SLVT clock buffers may be used on both trees within the SLVT limit below.
+The longest trunk branch reaches ``u_part5``. It runs about 197 um north on M7 over ``u_part0``, about 560 um east along the spine on M6 and 30 um across the spine, about 790 um in all against about 850 um on the 264 um wide outline of the first layouts. The trunk is balanced so that every partition pin and the top's own registers see the latency of that branch within the skew. SLVT clock buffers may be used on both trees within the SLVT limit below.
 
 Power
 -----
 
 Each partition builds its grid from M1 to M6 and has its supply pins on M6 straps. The top builds its own M1 to M7 grid in the spine and an M8 and M9 mesh over the whole die, which reaches the M6 straps of the partitions through stacked vias. M8 and M9 carry power only. Supplies come from bumps in a checkerboard of 35 um pitch, so the bumps of one rail are about 50 um apart. In the analysis each bump is modelled as feed points on the M9 straps under its 16 um pad, because one point a bump reads about twice the drop on the same mesh.
 
-The static IR drop limit of 3% a rail is shared between the levels, since their drops add. A partition may drop 0.8% and the top 2.2%.
+The static IR drop limit of 3% a rail is shared between the levels, since their drops add. A partition may drop 0.8% and the top 2.2%. The grids are sized for 80% of those shares, so that later ECOs keep margin.
+
+The drop is set where current is dense and the grid is sparse. At the partition the SRAMs draw about two thirds of the power (59 of 90 mW at the workload, signoff_part2) through their M4 supply pins, which the grid reaches only where an M5 strap crosses them. On the first layouts, with M5 straps at 5.4 um, the drop peaked at 1.04% beside the top of a bank column, where the high bank's current and the SRAM clock buffer meet. Halving the M5 pitch to 2.7 um doubles the M4 to M5 connections over every SRAM and halves the current through each via stack and the length of M5 that carries it, so the SRAM share of the drop falls to about half, about 0.5% against the 0.64% aim. The logic rails are no concern. At 1.6 uA/um2 of logic current a VDD rail (0.54 um apart, about 28 ohm/um for M1 and M2 together) fed from straps L apart drops i r L^2 / 8, which is 0.1 mV at L = 5.4 um.
+
+At the top, half of the 14.8 mW is clock power in the spine, concentrated at the crossbar's clock buffers. With M5 straps 21.6 um apart a rail carries current over 10.8 um, and at about 5 uA/um2 under the buffers that alone is about 4 mV (0.6%). The spine's M5 straps are therefore laid every 5.4 um, which takes that part to under 0.1 mV, and its M7 straps every 10.8 um, which halves the lateral path from the M8 mesh down to M6. The M8 and M9 mesh and the bump pattern stay as they are.
 
 .. list-table:: SRAM power for IR analysis (estimates, typical-only macro views)
    :header-rows: 1
