@@ -38,6 +38,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_path_margin -setup $synth_setup_margin -to [all_registers -data_pins]
 set_path_margin -setup $synth_setup_margin -to [all_outputs]
 
+# Buffer wide nets in synthesis
+# By default gatesyn leaves the nets into many register data pins to layout
+# (FLOW-045), and the synthesized netlist then misses its stage margin on
+# them alone (a NAND2 into the 57 copies of a beat register, 176 ps). The
+# flow keeps every buffer, so none is handed over.
+set_layout_estimate -figures [list pin_trees $synth_pin_trees hand_over 0]
+
 # Build
 # The inner stages guide the equivalence check of the flow's last netlist.
 set stages [file join [file dirname $netlist] stages]
