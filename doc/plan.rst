@@ -301,7 +301,7 @@ The insertion delay of the core clock, from the ``core_clk`` pin to every regist
    * - Total
      - 630 ps against 650 ps
 
-The longest trunk branch reaches ``u_part5``. It runs about 197 um north on M7 over ``u_part0``, about 560 um east along the spine on M6 and 30 um across the spine, about 790 um in all against about 850 um on the 264 um wide outline of the first layouts. The trunk is balanced so that every partition pin and the top's own registers see the latency of that branch within the skew. SLVT clock buffers may be used on both trees within the SLVT limit below.
+The longest trunk branch reaches ``u_part5``. It runs about 227 um north on M7 over ``u_part0`` to the middle of the spine, about 560 um east along the spine on M6 and 30 um across the spine, about 820 um in all against about 870 um on the 264 um wide outline of the first layouts. The trunk is balanced so that every partition pin sees the latency of that branch. The top's own registers are clocked from taps of the trunk 15 ps before the mean register of the partitions, not at the partition pins, so that the skew over every register of the unit stays within its limit. Port budgets count from the mean clock arrival at the registers behind the ports, so the chip's clock must reach the unit balanced to that insertion (about 560 to 630 ps). SLVT clock buffers may be used on both trees within the SLVT limit below.
 
 Power
 -----
@@ -312,7 +312,7 @@ The static IR drop limit of 3% a rail is shared between the levels, since their 
 
 The drop is set where current is dense and the grid is sparse. At the partition the SRAMs draw about two thirds of the power (59 of 90 mW at the workload, signoff_part2) through their M4 supply pins, which the grid reaches only where an M5 strap crosses them. On the first layouts, with M5 straps at 5.4 um, the drop peaked at 1.04% beside the top of a bank column, where the high bank's current and the SRAM clock buffer meet. Halving the M5 pitch to 2.7 um doubles the M4 to M5 connections over every SRAM and halves the current through each via stack and the length of M5 that carries it, so the SRAM share of the drop falls to about half, about 0.5% against the 0.64% aim. The logic rails are no concern. At 1.6 uA/um2 of logic current a VDD rail (0.54 um apart, about 28 ohm/um for M1 and M2 together) fed from straps L apart drops i r L^2 / 8, which is 0.1 mV at L = 5.4 um.
 
-At the top, half of the 14.8 mW is clock power in the spine, concentrated at the crossbar's clock buffers. With M5 straps 21.6 um apart a rail carries current over 10.8 um, and at about 5 uA/um2 under the buffers that alone is about 4 mV (0.6%). The spine's M5 straps are therefore laid every 5.4 um, which takes that part to under 0.1 mV, and its M7 straps every 10.8 um, which halves the lateral path from the M8 mesh down to M6. The M8 and M9 mesh and the bump pattern stay as they are.
+At the top, half of the 14.8 mW is clock power in the spine, concentrated at the crossbar's clock buffers. With M5 straps 21.6 um apart a rail carries current over 10.8 um, and at about 5 uA/um2 under the buffers that alone is about 4 mV (0.6%). The spine's M5 straps are therefore laid every 5.4 um, which takes that part to about 0.3 mV (0.04%), and its M7 straps every 10.8 um, which halves the lateral path from the M8 mesh down to M6. The M8 and M9 mesh and the bump pattern stay as they are.
 
 .. list-table:: SRAM power for IR analysis (estimates, typical-only macro views)
    :header-rows: 1
