@@ -12,12 +12,19 @@ set hold_corners {ss ff}
 # Synthesis
 set synth_setup_margin 70
 set synth_effort medium
+set synth_pin_trees 16
 
 # Floorplan
 # The outline is sized for the synthesized cell area grown by scan flops,
-# taps, clock tree and repair, which added about 15% on the first runs.
+# taps, clock tree and repair: 13,545 um2 became 16,957 um2 in part_real9.
 set part_utilization 0.62
-set part_cell_growth 1.15
+set part_cell_growth 1.25
+# Six partitions in two rows of three, with the channels, the spine and the
+# die edges, make a die of this aspect
+set part_die_aspect 1.5
+set top_edge 2.16
+set top_channel 10.8
+set top_spine 60.48
 set part_row_halo 1.0
 set part_pin_halo 2.0
 set part_pin_pitch 0.144
@@ -26,6 +33,7 @@ set part_far_halo 2.0
 set part_macro_gap 0.5
 set part_stack_gap 0.54
 set part_core_margin 1.08
+set part_strap_pitch 2.7
 set tap_distance 25
 
 # Logic regions

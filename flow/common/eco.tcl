@@ -170,8 +170,16 @@ proc destroy_wires {block names} {
 }
 
 # Time on the route stage's extraction
-foreach corner $stage_corners {
-  read_spef -corner $corner $routed.spef
+# The routed stage writes none where its layout has an open or a router
+# violation, and the ECO then times the global routes until it has routed
+# again (p10: one M2 spacing violation).
+if {[file exists $routed.spef]} {
+  foreach corner $stage_corners {
+    read_spef -corner $corner $routed.spef
+  }
+} else {
+  puts "eco: no extraction of the routed stage, timing on global routes"
+  estimate_parasitics -global_routing
 }
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -51,37 +51,48 @@ set columns [list \
   [column bank3 [list [lindex $banks_low 3] [lindex $banks_high 3]] R0]]
 
 # Derive the outline
-# The core is as tall as the tallest column, with the escape band under the
-# spine edge and a halo at the far edge. Its area holds the macros, the band
-# and halo across the columns, the pin halo beside each column's pin edge, and
-# the grown cell area at the target utilization.
+# The core holds the macros and the grown cell area at the target
+# utilization, which counts the halos as free area. Its height is the row
+# count, from the tallest column with its escape and far halo up, at which
+# three partitions and two channels across, two partitions and the spine up
+# come closest to the die aspect.
 set row_height 0.27
 set x_grid 0.432
 set column_height 0.0
 set column_width 0.0
-set pin_edge_area 0.0
 foreach column $columns {
   set column_height [expr {max($column_height, [dict get $column height])}]
   set column_width [expr {$column_width + [dict get $column width]}]
-  set pin_edge_area [expr {$pin_edge_area + $part_pin_halo * [dict get $column height]}]
 }
-set rows [expr {int(ceil(($column_height + $part_escape + $part_far_halo) / (2 * $row_height)))}]
-set core_height [expr {$rows * 2 * $row_height}]
-set halo_area [expr {$column_width * ($part_escape + $part_far_halo) + $pin_edge_area}]
 set logic_area [expr {$cell_area * $part_cell_growth / $part_utilization}]
-set needed [expr {$macro_area + $halo_area + $logic_area}]
-set core_width [expr {ceil($needed / $core_height / $x_grid) * $x_grid}]
+set needed [expr {$macro_area + $logic_area}]
+set margin $part_core_margin
+set least_rows [expr {int(ceil(($column_height + $part_escape + $part_far_halo) / (2 * $row_height)))}]
+set best_error 1e9
+for {set rows $least_rows} {$rows <= 2 * $least_rows} {incr rows} {
+  set height [expr {$rows * 2 * $row_height}]
+  set width [expr {ceil($needed / $height / $x_grid) * $x_grid}]
+  set die_across [expr {3 * ($width + 2 * $margin) + 2 * $top_channel + 2 * $top_edge}]
+  set die_up [expr {2 * ($height + 2 * $margin) + $top_spine + 2 * $top_edge}]
+  set error [expr {abs($die_across / $die_up - $part_die_aspect)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set core_height $height
+    set core_width $width
+    set die_aspect [expr {$die_across / $die_up}]
+  }
+}
 set logic_width [expr {$core_width - $column_width - $part_macro_gap}]
 if {$logic_width < 12 * $part_pin_halo} {
   error "macros: logic regions of [format %.1f $logic_width] um are too narrow"
 }
-set margin $part_core_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "macros: %.0f um2 of macros, %.0f um2 of halos and escape, %.0f um2 of logic at %.0f%%" \
-  $macro_area $halo_area $logic_area [expr {100 * $part_utilization}]]
-puts [format "macros: core %.3f x %.3f um, die %.3f x %.3f um, %.1f um of logic width" \
-  $core_width $core_height $die_width $die_height $logic_width]
+puts [format "macros: %.0f um2 of macros and %.0f um2 of logic at %.0f%%" \
+  $macro_area $logic_area [expr {100 * $part_utilization}]]
+puts [format "macros: core %.3f x %.3f um, die %.3f x %.3f um, %.1f um of logic width, %.1f um band, unit aspect %.3f" \
+  $core_width $core_height $die_width $die_height $logic_width \
+  [expr {$core_height - $column_height - $part_far_halo}] $die_aspect]
 
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -6,9 +6,6 @@ source $::env(FLOW_ROOT)/flow/settings.tcl
 set threads 6
 
 # Floorplan
-set top_edge 2.16
-set top_channel 10.8
-set top_spine 60.48
 set top_spine_halo 2.16
 set top_snap_x 0.432
 set top_row_pair 0.54
@@ -22,6 +19,8 @@ set top_clock_corner 6.0
 set top_strap_pitch 8.75
 set top_strap_width 1.6
 set top_spine_pitch 21.6
+set top_spine_m5_pitch 5.4
+set top_spine_m7_pitch 10.8
 set top_bump_pitch 35.0
 set top_bump_pad 16.0
 

@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--tech", required=True)
     parser.add_argument("--part-lef", help="the partition abstract that the top was placed with")
+    parser.add_argument("--aspect-low", type=float, default=1.4, help="least die width over height")
+    parser.add_argument("--aspect-high", type=float, default=1.6, help="greatest die width over height")
     parser.add_argument("--channel-limit", type=float, default=12.0, help="widest channel between partitions, um")
     args = parser.parse_args()
 
@@ -124,8 +126,15 @@ def check_top(args, design, units, fail):
             if inside:
                 fail(f"{len(inside)} cells in the channel {west} to {east}, such as {inside[0]}")
 
-    # Check the pin sides
+    # Check the die aspect
     die = [value / units for value in design["die"]]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    print(f"floorplan: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, aspect {aspect:.3f} "
+          f"(between {args.aspect_low} and {args.aspect_high})")
+    if not args.aspect_low <= aspect <= args.aspect_high:
+        fail(f"die aspect {aspect:.3f} is outside {args.aspect_low} to {args.aspect_high}")
+
+    # Check the pin sides
     south = []
     outside_span = []
     for name, pin in design["pins"].items():
