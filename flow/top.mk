@@ -31,7 +31,8 @@ TOP_PNR_RUN = $(TOP_ENV) $(PNR_RUN)
 # private keeps the setting from the partition's stages, which a top target
 # builds as its prerequisites: they ran on 6 threads once and gave another
 # layout than their own 8.
-$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco2.odb $(TOP)/final.odb: private THREADS := 6
+$(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco_shift.odb \
+  $(TOP)/eco2.odb $(TOP)/final.odb: private THREADS := 6
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-bumps top-early top-check top-gate \
   top-ci top-record
@@ -106,12 +107,23 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco.sum $(TOP)/route.odb
 $(TOP)/stamps/final.sum: flow/top/final.tcl flow/top/clock_report.tcl $(TOP_TCL) FORCE
 	$(stamp)
 
-# A second ECO round, on the first one's extraction
+# Hold repair in shift mode, on the first round's extraction
+# The tester drives both resets in step with the shift clocks, and with
+# scan_mode set they reach the synchronizers' clears and the registered
+# resets directly. The functional SDC drops their hold, so only a round timed
+# in shift mode repairs it (top_real12: removal -230.8 ps and hold -149.4 ps
+# at SS).
+$(TOP)/eco_shift.odb: $(TOP)/stamps/eco.sum $(TOP)/eco.odb $(TOP_SHIFT_SDC)
+	cd $(TOP) && STAGE=eco_shift STAGE_IN=$(TOP)/eco.odb ROUTED=$(TOP)/eco \
+	  $(TOP_ENV) SDC=$(TOP_SHIFT_SDC) $(PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco_shift.log 2>&1 \
+	  || (rm -f $@; tail -20 eco_shift.log; exit 1)
+
+# A second ECO round, on the shift round's extraction
 # At the top the first round's repair moves thousands of nets, and what they
 # leave (top_real12: 8.6 ps of setup and 18.6 ps of hold) needs a round of
 # its own.
-$(TOP)/eco2.odb: $(TOP)/stamps/eco.sum $(TOP)/eco.odb
-	cd $(TOP) && STAGE=eco2 STAGE_IN=$(TOP)/eco.odb ROUTED=$(TOP)/eco \
+$(TOP)/eco2.odb: $(TOP)/stamps/eco.sum $(TOP)/eco_shift.odb
+	cd $(TOP) && STAGE=eco2 STAGE_IN=$(TOP)/eco_shift.odb ROUTED=$(TOP)/eco_shift \
 	  $(TOP_PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco2.log 2>&1 || (rm -f $@; tail -20 eco2.log; exit 1)
 
 $(TOP)/final.odb: $(TOP)/stamps/final.sum $(TOP)/eco2.odb

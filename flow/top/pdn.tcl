@@ -36,9 +36,9 @@ set m6_offset [expr {$m6_first - floor($m6_first / $top_spine_pitch) * $top_spin
 define_pdn_grid -name spine -voltage_domains CORE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $top_spine_pitch -offset 0.3
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $top_spine_m5_pitch -offset 0.3
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch $top_spine_pitch -offset $m6_offset
-add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.256 -pitch $top_spine_pitch -offset 2.0
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.256 -pitch $top_spine_m7_pitch -offset 2.0
 add_pdn_stripe -grid spine -layer M8 -width $top_strap_width -pitch $top_strap_pitch \
   -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid spine -layer M9 -width $top_strap_width -pitch $top_strap_pitch \
@@ -57,6 +57,9 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 # M9 straps down to them wherever the two cross on one net. No M8 runs over a
 # partition because its straps would take the landing of most of those vias.
 define_pdn_grid -name partitions -macro -cells ssu_part -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114}
+# The stack's M7 pads take the width of its cut array, and M7 may be at most
+# 0.64 um wide across its direction (M7.W.2, 1,440 markers in top_real12 at
+# five columns of cuts), so the array keeps two columns.
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 
 pdngen

@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
 }
 puts "place: $swapped delay cells swapped for $top_swap_buffer"
 
+# Buffer every port
+buffer_ports
+
 # Place once for the scan order
 # Routability-driven placement spreads the crossbar's switch, whose wires
 # crowd the middle of the spine at any cell density.
