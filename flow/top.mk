@@ -20,7 +20,7 @@ TOP_VIEWS := $(TOP_PART_LEF) $(TOP_PART_LIB_SS) $(TOP_PART_LIB_FF) $(TOP_PART_LI
 TOP_POWER := signoff/ssu_top.power.toml
 
 TOP_TCL := flow/common/open.tcl flow/common/report.tcl flow/top/views.tcl $(TOP_SETTINGS) tools/pnr_hooks.tcl \
-  $(FLOW_SETTINGS) $(TOP_SDC) $(TECH_TCL) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layer_rc.tcl
+  $(FLOW_SETTINGS) $(TOP_SDC) $(TECH_TCL) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/layer_rc.tcl $(wildcard flow/rc/top.tcl)
 TOP_ENV := DESIGN=ssu_top LEVEL=top RESULTS=$(TOP) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   FLOW_SETTINGS=$(TOP_SETTINGS) KIT_TCL=$(TECH_TCL) TECH_TCL=$(ROOT)/flow/top/views.tcl \
   PART_LEF=$(TOP_PART_LEF) PART_LIB_SS=$(TOP_PART_LIB_SS) PART_LIB_FF=$(TOP_PART_LIB_FF) \

@@ -65,13 +65,13 @@ if {$::clock_tree_built} {
 
 # Set wire parasitics
 # A level's fit to its own extraction, where there is one, replaces the kit's
-# layer values.
+# layer values and the wire estimate.
 source $::env(TECH_DIR)/layer_rc.tcl
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer $cts_clock_layer
 if {[file exists $flow_dir/rc/$level.tcl]} {
   source $flow_dir/rc/$level.tcl
 }
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer $cts_clock_layer
 set_dont_use $kit_dont_use_pnr
 
 # Name the delay cells
