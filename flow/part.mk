@@ -19,7 +19,7 @@ part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb $(PART)/place.png
 part-cts: $(PART)/cts.odb
 part-route: $(PART)/route.odb
-part-eco: $(PART)/eco.odb
+part-eco: $(PART)/eco2.odb
 part-final: $(PART)/ssu_part.gds $(PART)/ssu_part.lef $(foreach corner,ss ff tt,$(PART)/ssu_part_$(corner).lib)
 
 # Synthesis
@@ -78,12 +78,20 @@ $(PART)/eco.odb: $(PART)/stamps/eco.sum $(PART)/route.odb
 	cd $(PART) && $(PART_ENV) STAGE=eco STAGE_IN=$(PART)/route.odb ROUTED=$(PART)/route \
 	  $(PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco.log 2>&1 || (tail -20 eco.log; exit 1)
 
+# A second ECO round, on the first one's extraction
+# Where the routed stage left a router violation it writes no extraction,
+# and the first round then repairs on global routes, which read the port
+# paths up to 10 ps off (p10: -2.1 ps routed, -10.2 ps after the round).
+$(PART)/eco2.odb: $(PART)/stamps/eco.sum $(PART)/eco.odb
+	cd $(PART) && $(PART_ENV) STAGE=eco2 STAGE_IN=$(PART)/eco.odb ROUTED=$(PART)/eco \
+	  $(PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco2.log 2>&1 || (tail -20 eco2.log; exit 1)
+
 # Fill, GDS and views
 $(PART)/stamps/final.sum: flow/common/final.tcl flow/common/views.tcl $(COMMON_TCL) FORCE
 	$(stamp)
 
-$(PART)/final.odb: $(PART)/stamps/final.sum $(PART)/eco.odb
-	cd $(PART) && $(PART_ENV) STAGE=final STAGE_IN=$(PART)/eco.odb \
+$(PART)/final.odb: $(PART)/stamps/final.sum $(PART)/eco2.odb
+	cd $(PART) && $(PART_ENV) STAGE=final STAGE_IN=$(PART)/eco2.odb \
 	  $(PNR_RUN) $(ROOT)/flow/common/final.tcl > final.log 2>&1 || (tail -20 final.log; exit 1)
 
 $(PART)/ssu_part.lef $(PART)/ssu_part.spef $(PART)/ssu_part.v: $(PART)/final.odb
@@ -107,12 +115,12 @@ part-early: $(PART)/place.odb
 	signoff run signoff/ssu_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ssu_part.early
 
 # Figures of the routed layout against the gate
-part-gate: $(PART)/eco.odb
-	python3 scripts/flow_gate.py ssu_part --results $(PART) --stage eco
+part-gate: $(PART)/eco2.odb
+	python3 scripts/flow_gate.py ssu_part --results $(PART) --stage eco2
 
 # Equivalence of the last routed netlist with the RTL
-PART_EQUIV_NETLIST ?= $(PART)/eco.v
-part-equiv: $(PART)/eco.odb
+PART_EQUIV_NETLIST ?= $(PART)/eco2.v
+part-equiv: $(PART)/eco2.odb
 	THREADS=$(THREADS) $(EQUIV_RUN) $(PART)/equiv ssu_part $(PART_EQUIV_NETLIST) $(PART)/synth/stages core_clk \
 	  part_rst_n=0 -- $(PART_RTL)
 

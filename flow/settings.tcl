@@ -57,9 +57,11 @@ set scan_enable_driver BUFx4_ASAP7_75t_L
 set cts_setup_margin 35
 set cts_hold_margin 15
 set cts_max_skew 40
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-# The tree is built of BUFx12 stages, whose SLVT cells count in the SLVT cap.
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+# The tree is built of SLVT BUFx12 stages, which count in the SLVT cap. With
+# LVT stages too, the taller outline's tree reached 303.8 ps against its
+# 300 ps budget (p10).
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
 # Each SRAM hangs on the register tree by a branch of two buffers, at a point
 # chosen so that its clock pin lands within cts_sram_window of the registers'
 # median. The branch takes about cts_sram_delay, and each micron of wire to the
