@@ -147,7 +147,7 @@ A packet is 256 bits. The header is bits [255:192] and the payload bits [191:0].
      - Neighbour index 0 to 19.
    * - reserved
      - [226:192]
-     - Sent as 0.
+     - Sent as 0. The unit never reads them, so a packet with reserved bits set is handled as if they were 0, and the 35 inputs drive no logic.
 
 .. list-table::
    :header-rows: 1

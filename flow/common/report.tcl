@@ -1,22 +1,36 @@
 # Stage reports
 
 # Count the gaps in the constraints
-# check_setup writes one warning a kind, with the names behind it.
+# check_setup writes one warning a kind, with the names behind it. An input
+# port that drives nothing has no path to check: the reserved header bits
+# of fab_in_data are unread by design, so such ports count apart.
 proc setup_figures {stage} {
   global results
   check_setup -verbose > $results/$stage.setup.rpt
   set handle [open $results/$stage.setup.rpt]
-  set text [read $handle]
+  set lines [split [read $handle] "\n"]
   close $handle
   set unconstrained 0
+  set unread 0
   set warnings 0
-  foreach {line count kind} [regexp -all -inline -line {^Warning: There (?:are|is) (\d+) (.*)\.$} $text] {
-    incr warnings $count
-    if {[string match "unconstrained endpoint*" $kind]} {
-      incr unconstrained $count
+  set kind ""
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line all count kind]} {
+      incr warnings $count
+      continue
+    }
+    if {![string match "unconstrained endpoint*" $kind] || ![regexp {^\s+(\S+)$} $line all name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"
+        && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==input"]]} {
+      incr unread
+    } else {
+      incr unconstrained
     }
   }
-  list unconstrained_endpoints $unconstrained setup_check_warnings $warnings
+  list unconstrained_endpoints $unconstrained unread_inputs $unread setup_check_warnings $warnings
 }
 
 # Count macros out of place
