@@ -113,7 +113,10 @@ $(TOP)/stamps/final.sum: flow/top/final.tcl flow/top/clock_report.tcl $(TOP_TCL)
 # resets directly. The functional SDC drops their hold, so only a round timed
 # in shift mode repairs it (top_real12: removal -230.8 ps and hold -149.4 ps
 # at SS).
-$(TOP)/eco_shift.odb: $(TOP)/stamps/eco.sum $(TOP)/eco.odb $(TOP_SHIFT_SDC)
+$(TOP)/stamps/eco_shift.sum: flow/common/eco.tcl flow/top/reset_delay.tcl $(TOP_SHIFT_SDC) $(TOP_TCL) FORCE
+	$(stamp)
+
+$(TOP)/eco_shift.odb: $(TOP)/stamps/eco_shift.sum $(TOP)/eco.odb
 	cd $(TOP) && STAGE=eco_shift STAGE_IN=$(TOP)/eco.odb ROUTED=$(TOP)/eco \
 	  $(TOP_ENV) SDC=$(TOP_SHIFT_SDC) $(PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco_shift.log 2>&1 \
 	  || (rm -f $@; tail -20 eco_shift.log; exit 1)

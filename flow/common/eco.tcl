@@ -207,6 +207,9 @@ if {$repair} {
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+  if {$stage eq "eco_shift"} {
+    source $flow_dir/top/reset_delay.tcl
+  }
   # The partition repairs hold with the delay cells too; the top keeps them
   # barred (see its settings)
   if {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin} {

@@ -63,6 +63,15 @@ set top_tap_slew 20.0
 # their first pin.
 set scan_chains 56
 
+# Shift mode
+# The reset pins take a chain of buffers behind their port buffers, until
+# every path from them holds in shift mode with this much over the ECO's
+# hold margin, because the chain's new nets are timed unextracted.
+set top_reset_ports {core_rst_n fabric_rst_n}
+set top_reset_delay_cell BUFx2_ASAP7_75t_L
+set top_reset_hold_extra 10.0
+set top_reset_delay_limit 40
+
 # Routing
 # The crossbar's horizontal wires crowd the middle of the spine, so the top
 # keeps more of each layer's tracks for global routing than a partition.
