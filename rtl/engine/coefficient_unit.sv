@@ -36,7 +36,7 @@ module coefficient_unit
   logic [REGISTER_BITS-1:0] cordic_dest_second;
   logic signed [29:0] multiplier_registers [MULTIPLIER_REGISTERS];
   logic signed [29:0] other_registers [OTHER_REGISTERS];
-  logic signed [29:0] sources [SOURCE_COUNT];
+  logic signed [29:0] sources [2**COEFFICIENT_SOURCE_BITS];
   logic signed [29:0] operand_a;
   logic signed [29:0] operand_b;
   logic series;
@@ -85,11 +85,16 @@ module coefficient_unit
   for (genvar index = 0; index < COEFFICIENT_CONSTANTS; index++) begin : g_constant
     assign sources[MULTIPLIER_REGISTERS + OTHER_REGISTERS + index] = coefficient_constant(index);
   end
+  // Fill every index past the last source with zero, so that no read passes
+  // the end of the array and leaves an x in the equivalence reference
+  for (genvar index = SOURCE_COUNT; index < 2**COEFFICIENT_SOURCE_BITS; index++) begin : g_empty
+    assign sources[index] = '0;
+  end
 
   always_ff @(posedge clk) begin
     // An operand index past the last source reads zero
-    operand_a <= (word_q.a < SOURCE_COUNT) ? sources[word_q.a] : '0;
-    operand_b <= (word_q.b < SOURCE_COUNT) ? sources[word_q.b] : '0;
+    operand_a <= sources[word_q.a];
+    operand_b <= sources[word_q.b];
     execute_q <= word_q;
   end
 

@@ -14,8 +14,14 @@ module operand_store (
   // slots 0 to 43 as loaded, 44 to 47 hold slots 0 to 3 of the other site bank
   localparam int SLOTS = 48;
 
-  logic [191:0] links [SLOTS];
+  logic [191:0] links [64];
   logic [191:0] selected;
+
+  // Fill every slot index past the last slot with zero, so that no read
+  // passes the end of the array and leaves an x in the equivalence reference
+  for (genvar slot = SLOTS; slot < 64; slot++) begin : g_empty
+    assign links[slot] = '0;
+  end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_clock;
@@ -38,7 +44,7 @@ module operand_store (
 
   // Reads past the last slot or beat give zero, so that the netlist and the
   // simulation agree on every index
-  assign selected = (read_slot < 6'(SLOTS)) ? links[read_slot] : '0;
+  assign selected = links[read_slot];
   always_comb begin
     case (read_beat)
       2'd0: read_data = selected[63:0];

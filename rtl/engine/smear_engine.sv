@@ -57,6 +57,7 @@ module smear_engine
   logic load_take;
   logic queue_pop;
   logic [47:0] full;
+  logic [63:0] full_place;
   logic [5:0] load_place;
 
   function automatic logic [5:0] place(input logic [5:0] slot, input logic bank);
@@ -64,8 +65,11 @@ module smear_engine
   endfunction
 
   assign load_place = place(load_slot, load_bank);
+  // Give every place index a bit, so that no read passes the end of full and
+  // leaves an x in the equivalence reference
+  assign full_place = 64'(full);
   // A place past the last slot counts as full
-  assign load_ready = (load_place < 6'd48) && !full[load_place] && (loading || (queue_count < 2'd2));
+  assign load_ready = (load_place < 6'd48) && !full_place[load_place] && (loading || (queue_count < 2'd2));
   assign load_take = load_valid && load_ready;
 
   always_ff @(posedge clk) begin
@@ -142,7 +146,7 @@ module smear_engine
 
   // Hold the word while its operand link is not loaded yet or its result slot is still full.
   // A place past the last slot reads as never loaded.
-  assign stall = (rom_q.control.stage_valid && stage_site_valid && ((stage_place < 6'd48) ? !full[stage_place] : 1'b1))
+  assign stall = (rom_q.control.stage_valid && stage_site_valid && !full_place[stage_place])
                  || (rom_q.control.wait_valid && wait_site_valid && out_full[rom_q.control.wait_slot]);
   assign fetch = running && !stall;
   assign advance = !stall;
@@ -280,8 +284,8 @@ module smear_engine
     localparam int COUNT_A = int'(PORT_COUNT[16*lane +: 8]);
     localparam int COUNT_B = int'(PORT_COUNT[16*lane + 8 +: 8]);
 
-    logic [31:0] inputs_a [COUNT_A];
-    logic [31:0] inputs_b [COUNT_B];
+    logic [31:0] inputs_a [2**SOURCE_BITS];
+    logic [31:0] inputs_b [2**SOURCE_BITS];
 
     always_comb begin
       issue = rom_q.lanes[lane];
@@ -296,13 +300,23 @@ module smear_engine
       assign inputs_b[index] = sources[PORT_TABLE[SOURCE_INDEX_BITS*((2*lane+1)*PORT_WIDTH + index) +: SOURCE_INDEX_BITS]];
     end
 
+    // Fill every operand index past the last port with zero, so that no read
+    // passes the end of the port arrays and leaves an x in the equivalence
+    // reference
+    for (genvar index = COUNT_A; index < 2**SOURCE_BITS; index++) begin : g_empty_a
+      assign inputs_a[index] = '0;
+    end
+    for (genvar index = COUNT_B; index < 2**SOURCE_BITS; index++) begin : g_empty_b
+      assign inputs_b[index] = '0;
+    end
+
     // Operand indexes past the last port read zero
     product_lane u_lane (
       .clk(clk),
       .rst_n(rst_n),
       .issue(issue),
-      .operand_a((issue.a < COUNT_A) ? inputs_a[issue.a] : '0),
-      .operand_b((issue.b < COUNT_B) ? inputs_b[issue.b] : '0),
+      .operand_a(inputs_a[issue.a]),
+      .operand_b(inputs_b[issue.b]),
       .write_valid(write_valid),
       .write_dest(write_dest),
       .write_value(write_value),

@@ -14,8 +14,8 @@ module staple_sums (
 
   // Parts are kept to 18 bits while staples are added; the last addition rounds the sum to
   // Q3.12 in place, and readers take the low 16 bits.
-  logic signed [17:0] stored_re [36];
-  logic signed [17:0] stored_im [36];
+  logic signed [17:0] stored_re [64];
+  logic signed [17:0] stored_im [64];
   logic pending_valid;
   logic [5:0] pending_index;
   logic pending_last;
@@ -40,8 +40,8 @@ module staple_sums (
 
   // add the staple entry
   // An index past the last entry reads zero
-  assign base_re = add_first ? 18'sd0 : (add_index < 6'd36) ? stored_re[add_index] : 18'sd0;
-  assign base_im = add_first ? 18'sd0 : (add_index < 6'd36) ? stored_im[add_index] : 18'sd0;
+  assign base_re = add_first ? 18'sd0 : stored_re[add_index];
+  assign base_im = add_first ? 18'sd0 : stored_im[add_index];
 
   always_ff @(posedge clk) begin
     pending_index <= add_index;
@@ -84,6 +84,13 @@ module staple_sums (
     assign stored_im[index] = im_q;
 
     assign sums[index] = {stored_im[index][15:0], stored_re[index][15:0]};
+  end
+
+  // Fill every index past the last entry with zero, so that no read passes
+  // the end of the array and leaves an x in the equivalence reference
+  for (genvar index = 36; index < 64; index++) begin : g_empty
+    assign stored_re[index] = '0;
+    assign stored_im[index] = '0;
   end
 
 endmodule

@@ -57,6 +57,8 @@ module halo_request
   logic [1:0] owned;
   logic [1:0] issued;
   logic [1:0][5:0] outstanding;
+  logic [1:0] request_sent;
+  logic [1:0] response_taken;
 
   // A window is reserved for the next site before any of its requests leaves.
   site_walker u_walker (
@@ -127,6 +129,14 @@ module halo_request
   assign push = located_valid && located_remote && port_count != 2'd2;
   assign take = located_valid && (!located_remote || port_count != 2'd2);
 
+  // requests sent and responses taken, by window
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      request_sent[b] = push && located_tag.slot[6] == 1'(b);
+      response_taken[b] = response_arrived && response_buffer == 1'(b);
+    end
+  end
+
   // window state
   always_ff @(posedge clk) begin
     if (!rst_n || sweep_start) begin
@@ -144,11 +154,11 @@ module halo_request
         if (take && located_last && located_tag.slot[6] == 1'(b)) begin
           issued[b] <= 1'b1;
         end
-        case ({push && located_tag.slot[6] == 1'(b), response_arrived && response_buffer == 1'(b)})
-          2'b10: outstanding[b] <= outstanding[b] + 6'd1;
-          2'b01: outstanding[b] <= outstanding[b] - 6'd1;
-          default: outstanding[b] <= outstanding[b];
-        endcase
+        // Count in one test, because two exclusive branches would leave an x
+        // in the equivalence reference
+        if (request_sent[b] != response_taken[b]) begin
+          outstanding[b] <= request_sent[b] ? outstanding[b] + 6'd1 : outstanding[b] - 6'd1;
+        end
       end
     end
   end

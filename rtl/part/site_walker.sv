@@ -77,22 +77,28 @@ module site_walker (
 
   assign starting = !active && !finished && may_start;
 
+  // Set and clear active in one test. Starting needs active low and a step
+  // needs it high, so the two never come together, and two exclusive
+  // branches would leave an x in the equivalence reference.
+  always_ff @(posedge clk) begin
+    if (!rst_n || sweep_start) begin
+      active <= 1'b0;
+    end else if (starting || (step && last_slot)) begin
+      active <= starting;
+    end
+  end
+
   // walk state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= 1'b0;
       finished <= 1'b1;
       buffer <= 1'b0;
       site <= 8'd0;
     end else if (sweep_start) begin
-      active <= 1'b0;
       finished <= 1'b0;
       buffer <= 1'b0;
       site <= 8'd0;
-    end else if (starting) begin
-      active <= 1'b1;
     end else if (step && last_slot) begin
-      active <= 1'b0;
       finished <= last_site;
       buffer <= !buffer;
       site <= next_site;
