@@ -37,13 +37,12 @@ echo "equiv: reference of $top"
 gatesyn ref --top "$top" $(for lib in $liberty; do echo --lib "$lib"; done) --remove-port scan_out \
   -o ref/"$top".v --findings ref/findings.txt $rtl > ref/ref.log 2>&1 || { tail -20 ref/ref.log; exit 1; }
 
-# Let an x of the reference take any value where the source has one
-# An out-of-range read or an undriven net is x in the reference, and the
-# netlist cannot match every value of it.
-golden_x=free
+# Name the x findings of the reference
+# The job keeps golden_x free, so the netlist must agree whatever such an x
+# holds. An x that reaches an output then fails the proof instead of passing.
 if grep -qE "^(x|undriven|full_case|parallel_case) " ref/findings.txt; then
-  golden_x=dont_care
-  echo "equiv: the reference holds x ($(grep -cE '^(x|undriven|full_case|parallel_case) ' ref/findings.txt) findings), so golden_x is dont_care"
+  echo "equiv: the reference holds x, proved strictly:"
+  grep -E "^(x|undriven|full_case|parallel_case) " ref/findings.txt | sed 's/^/equiv:   /'
 fi
 
 # Copy the netlist and the synthesis stages
@@ -54,7 +53,7 @@ cp -r "$stages" stages
 # Write the job and prove
 sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$(echo $liberty | sed 's/ /, /g')|" -e "s|@CLOCKS@|$(echo $clocks | sed 's/ /, /g')|" \
   -e "s|@RESET@|$(echo $reset | sed 's/ /, /g; s/=/: /g')|" \
-  -e "s|@GOLDEN_X@|$golden_x|" -e "s|@BUDGET@|${EQUIV_BUDGET:-1800}|" -e "s|@THREADS@|${THREADS:-8}|" "$tools"/equiv_job.yaml > job.yaml
+  -e "s|@BUDGET@|${EQUIV_BUDGET:-1800}|" -e "s|@THREADS@|${THREADS:-8}|" "$tools"/equiv_job.yaml > job.yaml
 echo "equiv: proving $netlist against the RTL in $work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
