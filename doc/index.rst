@@ -9,5 +9,7 @@ Avellino-SSU
    engine
    partition
    top
+   flow
+   integration
    protocol
    design_review
