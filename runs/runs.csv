@@ -48,3 +48,9 @@ top_real10b_eco,ssu_top,eco,-3.9,-4.7,12.3,,0,9246.8,54816
 top_real11_cts,ssu_top,cts,51.6,0.0,15.0,,,8228.3,47552
 top_real11_route,ssu_top,route,-69.3,-6050.5,-37.2,,0,9197.8,54031
 top_real12,ssu_top,final,4.8,0.0,12.9,0,0,9512.1,57318
+part_real10,ssu_part,final,-10.3,-13.7,6.6,0,0,17067.5,97478
+part_real11,ssu_part,final,23.0,0.0,10.1,0,0,17273.0,98905
+part_trial12,ssu_part,final,14.9,0.0,8.2,0,0,17271.3,97646
+part_trial13,ssu_part,cts,32.7,0.0,15.0,,,17297.0,99011
+part_trial14,ssu_part,cts,33.9,0.0,15.0,,,17389.1,98321
+part_real15,ssu_part,final,15.4,0.0,10.1,0,0,17454.3,99807
