@@ -80,26 +80,28 @@ check-timing-top-func check-timing-top-shift: check-timing-top-%:
 	  SDC=$(if $(filter shift,$*),$(TOP_SHIFT_SDC),$(TOP_SDC)) $(PNR_RUN) scripts/checks/flat_timing.tcl,timing_top_$*)
 
 # Estimated against extracted parasitics on the routed layout
-# RC_TRIAL names a fitted file to try before the flow sources it.
+# The ECO's last round is the routed layout, since the routed stage keeps no
+# extraction where it left a router violation. RC_TRIAL names a fitted file
+# to try before the flow sources it.
 check-rc-part:
 	@mkdir -p $(CHECKS)/rc
 	$(call check_log,cd $(CHECKS)/rc && $(PART_ENV) FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS)/rc CHECK_THREADS=$(CHECK_THREADS) \
-	  RESULTS=$(CHECKS)/rc STAGE=route STAGE_IN=$(PART)/route.odb RC_TRIAL=$(RC_TRIAL) \
+	  RESULTS=$(CHECKS)/rc STAGE=route STAGE_IN=$(PART)/eco2.odb RC_TRIAL=$(RC_TRIAL) \
 	  $(PNR_RUN) $(ROOT)/scripts/checks/rc_correlation.tcl,rc_part)
 
 check-rc-top:
 	@mkdir -p $(CHECKS)/rc
 	$(call check_log,cd $(CHECKS)/rc && $(TOP_ENV) FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS)/rc CHECK_THREADS=$(CHECK_THREADS) \
-	  RESULTS=$(CHECKS)/rc STAGE=route STAGE_IN=$(TOP)/route.odb RC_TRIAL=$(RC_TRIAL) \
+	  RESULTS=$(CHECKS)/rc STAGE=route STAGE_IN=$(TOP)/eco2.odb RC_TRIAL=$(RC_TRIAL) \
 	  $(PNR_RUN) $(ROOT)/scripts/checks/rc_correlation.tcl,rc_top)
 
 # Fit per-layer R and C to the extraction that check-rc wrote
 rc-fit-part:
-	python3 scripts/checks/fit_layer_rc.py --def $(PART)/route.def --spef $(CHECKS)/rc/part.spef \
+	python3 scripts/checks/fit_layer_rc.py --def $(PART)/eco2.def --spef $(CHECKS)/rc/part.spef \
 	  --present $(TECH_DIR)/layer_rc.tcl --level part --out flow/rc/part.tcl
 
 rc-fit-top:
-	python3 scripts/checks/fit_layer_rc.py --def $(TOP)/route.def --spef $(CHECKS)/rc/top.spef \
+	python3 scripts/checks/fit_layer_rc.py --def $(TOP)/eco2.def --spef $(CHECKS)/rc/top.spef \
 	  --present $(TECH_DIR)/layer_rc.tcl --level top --out flow/rc/top.tcl
 
 # Utilization, SLVT share, channels, pins and macros
