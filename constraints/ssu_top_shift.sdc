@@ -64,6 +64,12 @@ set_input_delay {*}$core_side -max 4000 $resets
 set_input_delay {*}$core_side -min 0 $resets
 set_input_delay {*}$fabric_side -max 4000 -add_delay $resets
 set_input_delay {*}$fabric_side -min 0 -add_delay $resets
+# The tester drives both clocks from one edge, and each budget counts from
+# its own clock's mean register arrival. A pin's budget on one clock against
+# a register of the other compares two references of that one edge, about
+# 250 ps apart at SS, so hold is checked only against the register's own clock.
+set_false_path -hold -from [get_clocks fabric_clk] -through $resets -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $resets -to [get_clocks fabric_clk]
 
 # Clock-domain crossings
 # core_clk and fabric_clk stay asynchronous in this mode. Every path from a register of one to a register of the other

@@ -113,7 +113,7 @@ A transfer on a valid/ready port happens at a rising edge of its clock at which 
      - shift, 4.0 ns
      - Chain outputs, numbered as ``scan_in``.
 
-The budgets are the external delays at the port in mode ``func``. Scan ports are timed in mode ``shift``, with both clocks at 10 ns.
+The budgets are the external delays at the port in mode ``func``. Scan ports are timed in mode ``shift``, with both clocks at 10 ns. In shift the tester drives ``core_clk`` and ``fabric_clk`` from one edge, and changes ``scan_in``, ``scan_en`` and both reset pins between 0 and 4.0 ns after it, as seen by the registers of each clock at their mean clock arrival. A reset pin therefore reaches each domain's registers within its budget against that domain's own clock.
 
 Fabric packets
 --------------
