@@ -63,6 +63,12 @@ set top_tap_slew 20.0
 # their first pin.
 set scan_chains 56
 
+# Routed ECO
+# Sign-off read up to 55% more slew than the router at the far end of the
+# fabric inputs' 200 um wires over u_part1 (fab_in_data[126]: 391 against
+# 253 ps, top_real15), so the top repairs slews to 40% under the limit.
+set eco_slew_margin 40
+
 # Shift mode
 # The reset pins take a chain of buffers behind their port buffers, until
 # every path from them holds in shift mode with this much over the ECO's
