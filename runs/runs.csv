@@ -54,3 +54,6 @@ part_trial12,ssu_part,final,14.9,0.0,8.2,0,0,17271.3,97646
 part_trial13,ssu_part,cts,32.7,0.0,15.0,,,17297.0,99011
 part_trial14,ssu_part,cts,33.9,0.0,15.0,,,17389.1,98321
 part_real15,ssu_part,final,15.4,0.0,10.1,0,0,17454.3,99807
+top_real13,ssu_top,eco,-2.2,-2.2,-15.8,,0,9062.1,53690
+top_real14,ssu_top,final,4.5,0.0,13.8,0,0,8782.7,51536
+top_real15,ssu_top,final,5.3,0.0,12.0,0,0,9210.6,57442
