@@ -96,7 +96,7 @@ $(TOP)/route.odb: $(TOP)/stamps/route.sum $(TOP)/cts.odb
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/route.tcl > route.log 2>&1 || (rm -f $@; tail -20 route.log; exit 1)
 
 # Routed ECO: repair on the extraction, route again what changed
-$(TOP)/stamps/eco.sum: flow/common/eco.tcl $(TOP_TCL) FORCE
+$(TOP)/stamps/eco.sum: flow/common/eco.tcl flow/top/port_buffers.tcl $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/eco.odb: $(TOP)/stamps/eco.sum $(TOP)/route.odb
@@ -113,7 +113,8 @@ $(TOP)/stamps/final.sum: flow/top/final.tcl flow/top/clock_report.tcl $(TOP_TCL)
 # resets directly. The functional SDC drops their hold, so only a round timed
 # in shift mode repairs it (top_real12: removal -230.8 ps and hold -149.4 ps
 # at SS).
-$(TOP)/stamps/eco_shift.sum: flow/common/eco.tcl flow/top/reset_delay.tcl $(TOP_SHIFT_SDC) $(TOP_TCL) FORCE
+$(TOP)/stamps/eco_shift.sum: flow/common/eco.tcl flow/top/reset_delay.tcl flow/top/port_buffers.tcl $(TOP_SHIFT_SDC) \
+  $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/eco_shift.odb: $(TOP)/stamps/eco_shift.sum $(TOP)/eco.odb

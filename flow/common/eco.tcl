@@ -219,6 +219,10 @@ if {$repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
     set_dont_use $delay_cells
   }
+  # The top buffers again the ports that repair left without one
+  if {$level eq "top"} {
+    source $flow_dir/top/port_buffers.tcl
+  }
   detailed_placement
   check_placement -verbose
   global_connect

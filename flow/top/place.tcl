@@ -26,22 +26,7 @@ foreach inst [$block getInsts] {
 puts "place: $swapped delay cells swapped for $top_swap_buffer"
 
 # Buffer every port
-# Setup repair takes buffers out of paths it speeds up, port buffers among
-# them (six fab_in_data inputs lost theirs in top_real15), so each stays
-# under dont_touch.
-set unbuffered [dict create]
-foreach inst [$block getInsts] {
-  dict set unbuffered [$inst getName] 1
-}
 buffer_ports
-set port_buffers 0
-foreach inst [$block getInsts] {
-  if {![dict exists $unbuffered [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    incr port_buffers
-  }
-}
-puts "place: $port_buffers port buffers kept"
 
 # Place once for the scan order
 # Routability-driven placement spreads the crossbar's switch, whose wires

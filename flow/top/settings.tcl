@@ -68,6 +68,7 @@ set scan_chains 56
 # fabric inputs' 200 um wires over u_part1 (fab_in_data[126]: 391 against
 # 253 ps, top_real15), so the top repairs slews to 40% under the limit.
 set eco_slew_margin 40
+set top_port_buffer_cell BUFx2_ASAP7_75t_L
 
 # Shift mode
 # The reset pins take a chain of buffers behind their port buffers, until
@@ -79,6 +80,9 @@ set top_reset_hold_extra 10.0
 set top_reset_delay_limit 40
 
 # Routing
+set top_input_ndr wide_inputs
+set top_input_m7_width 0.16
+set top_input_m7_spacing 0.064
 # The crossbar's horizontal wires crowd the middle of the spine, so the top
 # keeps more of each layer's tracks for global routing than a partition.
 set route_layer_adjustment 0.12
