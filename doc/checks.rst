@@ -143,16 +143,47 @@ Flat timing and clock insertion
 
 ``scripts/checks/open_flat.tcl`` reads the kit, the partition's final netlist
 and, at the top, the top's final netlist linked with its hierarchy. It reads
-the top's SPEF and the partition's SPEF once for each copy with
-``read_spef -path u_partN``, then the SDC of the mode with the built tree and
-propagated clocks. The partition's SDC and the partition's parasitics are used
-when the partition is checked alone.
+the SDC of the mode with propagated clocks, then the level's own SPEF, and at
+the top the partition's SPEF once for each copy with ``read_spef -path
+u_partN``. The partition's SDC and parasitics are used when the partition is
+checked alone.
+
+A net that passes through a partition pin is stitched from the top's SPEF and
+the partition's, and the report of parasitic annotation does not see a missing
+half. The session therefore measures the wire capacitance of each of these
+nets (4,878 at the top) after the top's SPEF and before and after each
+partition's SPEF. A net that reaches a cell outside the partition must have
+wire from the top's SPEF, and a net that reaches a cell inside must gain wire
+from the partition's, or the check fails before any timing.
+
+The extraction writes no net that has no wire. Such a net drives nothing (an
+unused SRAM read bit or adder output), so the session writes it with an empty
+network into a SPEF of its own in ``build/checks``, reads it and deletes it.
+An output that is connected to no net has nothing to annotate and is only
+counted. Any other driver without parasitics fails the check, and so does a
+driver whose SPEF net does not reach all of its loads.
+
+Every port budget of the SDCs is set through the sign-off SDC helper, which
+counts it from the register whose clock arrival lies nearest the mean arrival
+over the registers of the design it is given. The top's own sign-off run reads
+the partitions as macros, so its mean covers the top's registers alone. Read
+flat, the helper would also take in the partitions' 150,960 registers and
+count the budgets from one of them. The session therefore reads the SDC before
+the tree is marked built, which leaves every budget on the bare clock edge.
+Once the parasitics are in, it takes the mean over the level's own
+rising-edge registers (at the top none under ``u_partN``, and no SRAM or clock
+gate), midway between early and late arrival at each corner. The register
+nearest that mean at every corner becomes the ``-reference_pin`` of each port
+delay on its clock. The constraints as timed go to
+``build/checks/flat_<level>_<sdc>_<corners>.sdc``, and the check fails unless
+every port delay there has its reference pin. Note that one session times both
+corners with one reference register, while the sign-off run times each corner
+in a session of its own.
 
 ``flat_timing.tcl`` reports WNS and TNS for setup at SS and for hold at SS and
-FF, and writes the worst setup path to
-``build/checks/flat_<level>_<mode>.paths.rpt``. A driver that the SPEF covers
-only in part fails the check, because the SPEF then belongs to another
-netlist.
+FF, and fails on any negative slack. It prints the worst path from the inputs
+and to the outputs at each of these, and writes the worst setup path to
+``build/checks/flat_<level>_<mode>.paths.rpt``.
 
 ``clock_tree.tcl`` takes the late arrival at SS at every register and SRAM
 clock pin on ``core_clk``. A partition's entry is the cell input on its
@@ -160,6 +191,150 @@ clock pin on ``core_clk``. A partition's entry is the cell input on its
 at that entry, the partition tree is the arrival at a sink minus its
 partition's entry, and the skew is the spread of late arrivals over every sink
 of the design. Clock gate pins are not sinks.
+
+Flat timing on part_real9 and top_real12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-timing-part check-timing-top`` ran on three threads in about
+35 s for each top mode and 5 s for each partition mode. The first column is
+the check as it was before, which read the SDC before the parasitics with the
+helper over every register, and tested neither the nets through partition pins
+nor the nets without wire. Slacks are in ps, TNS in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Now
+   * - Top, drivers without parasitics
+     - 1,237 (1,183 on nets without wire, 54 on no net)
+     - 0, with 1,183 empty networks read and 54 outputs on no net
+   * - Top, nets through partition pins
+     - not tested
+     - 4,878, each with wire on both sides
+   * - Top ``func``, setup at SS
+     - -99.3 (-600.5)
+     - -99.3 (-600.5)
+   * - Top ``func``, hold at SS and FF
+     - +12.7 and -19.0 (-69.3)
+     - +31.3 and +7.9
+   * - Top ``shift``, setup at SS
+     - +189.2
+     - +189.2
+   * - Top ``shift``, hold at SS and FF
+     - -233.5 (-3,115.0) and -165.2 (-9,112.6)
+     - -229.6 (-2,925.9) and -159.0 (-6,853.8)
+   * - Partition, drivers without parasitics
+     - 206 (197 on nets without wire, 9 on no net)
+     - 0, with 197 empty networks read and 9 outputs on no net
+   * - Partition ``func``, setup at SS, hold at SS and FF
+     - +5.8, +31.3 and +7.9
+     - +5.2, +31.3 and +7.9
+   * - Partition ``shift``, setup at SS, hold at SS and FF
+     - +4,395.5, +31.3 and +7.9
+     - +4,395.6, +31.3 and +7.9
+   * - ``core_clk`` reference at SS and FF
+     - 572.2 and 393.4 at a register of ``u_part1``
+     - 539.7 and 354.0, the mean of the top's 10,428 registers
+   * - ``fabric_clk`` reference at SS and FF
+     - 255.8 and 157.3
+     - 260.4 and 164.2, against the mean of 260.3 and 164.0 over 2,291
+
+The port paths are compared below with two views of the top alone. The first
+is a session of the top with the partitions' timing views and the same SPEF,
+with the budgets counted as here. The second is the top's own sign-off run
+(signoff_top1), whose input figures are its worst endpoint paths that start at
+a port. All are in ``func`` but the reset row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst port path
+     - Flat before
+     - Flat now
+     - Top alone
+     - Top sign-off
+   * - Fabric inputs, setup at SS
+     - +100.4
+     - +95.0
+     - +95.0
+     - +78.8
+   * - Fabric outputs, setup at SS
+     - +106.7
+     - +110.6
+     - +110.6
+     - +155.4
+   * - ``seq_start``, setup at SS
+     - +19.4
+     - +56.4
+     - +56.4
+     - +50.6
+   * - Sequencer outputs, setup at SS
+     - +80.1
+     - +85.3
+     - +85.3
+     - +102.4
+   * - Fabric inputs, hold at FF
+     - +29.0
+     - +35.2
+     - +35.2
+     - +37.6
+   * - Fabric outputs, hold at FF
+     - +91.9
+     - +84.2
+     - +84.2
+     - +102.5
+   * - ``seq_start``, hold at FF
+     - +76.4
+     - +40.1
+     - +40.1
+     - +47.4
+   * - Sequencer outputs, hold at FF
+     - -19.0
+     - +45.5
+     - +45.5
+     - +64.8
+   * - ``scan_in``, hold at FF
+     - +26.0
+     - +32.3
+     - +32.3
+     - +38.0
+   * - ``scan_out``, hold at FF
+     - +24.7
+     - +76.5
+     - +76.5
+     - +101.8
+   * - Reset pins in ``shift``, hold at SS and FF
+     - -233.5 and -165.2
+     - -229.6 and -159.0
+     - -229.6 and -159.0
+     - -230.8 and -155.2
+
+The flat port paths now equal those of the top alone to 0.1 ps. The sign-off
+run extracts its own parasitics, and its mean arrivals over the same registers
+are 546.8 ps at SS and 360.8 ps at FF. Its outputs read 17 to 45 ps more
+slack. With its own reference registers set in the flat session the figures
+moved by under 9 ps, so the difference lies in the extraction and not in the
+budgets.
+
+Two kinds of miss remain on these layouts. In ``func`` the reset pins reach
+the partitions' registers through the scan-mode bypass of ``part_rst_n``
+(-99.3 ps from ``fabric_rst_n`` into ``u_part5``), because the bypass of these
+layouts is merged into an OA222 that ``scan_mode`` at 0 does not cut. The RTL
+now builds every bypass of kit cells (``test_mux``). On the next layouts you
+should see the worst path from the inputs at SS start at a port other than a
+reset pin, and ``report_checks -from [get_ports fabric_rst_n] -through
+[get_pins u_part0/part_rst_n]`` in a ``func`` session should find no path. In
+``shift`` the removal from ``core_rst_n`` into the core reset synchronizer
+misses by 229.6 ps at SS and 159.0 ps at FF, as in the top's own sign-off run.
+
+Each new test was run once on an input that must fail. A partition SPEF
+without its ``core_clk`` net failed on the pin of every copy at both corners
+(12 faults), and one without only the loaded net ``_030889_`` failed with six
+drivers without parasitics. A top SPEF without ``core_clk_u_part0`` failed
+on that pin at both corners, and a session that set the port delays again
+without their reference pin failed with none of 1,280 referenced.
 
 Floorplan
 ---------
