@@ -135,14 +135,14 @@ Routing
 
 Global routing runs on the level's signal layers and keeps a share of each layer's tracks free (``route_layer_adjustment``, 0.25 at the partition and 0.12 at the top). Setup is repaired on the global routes to the 15 ps margin, and detailed routing follows. The stage then extracts the routed layout and times it. If extraction refuses a layout with shorts, the stage times the global routes instead, so that its figures still reach the gate.
 
-At the top hold repair waits for the ECO's extraction, because on global routes the crossbar's gated clock branches read up to 110 ps later at the fast corner than once extracted. The top repairs design rules on placement estimates rather than on global routes, where the repair also buffered nearly every net that enters or crosses a partition against crosstalk, which no limit asks for.
+At the top hold repair waits for the ECO's extraction, because on global routes the crossbar's gated clock branches read up to 110 ps later at the fast corner than once extracted. The top repairs design rules on placement estimates rather than on global routes, where the repair also buffered nearly every net that enters or crosses a partition against crosstalk, which no limit asks for. Before global routing every input net of the top gets the rule ``top_input_ndr``, 0.16 um on M7, because each runs about 200 um over ``u_part1`` from its pin on the south edge to its first cell in the spine.
 
 Routed ECO
 ----------
 
 The ECO times the layout on the route stage's extraction, repairs setup and then hold to its margins and repairs slews and loads, then routes again only the nets whose pins changed or moved and the nets around each router violation (``eco_route_reach``, 1 um), in up to ``eco_route_rounds`` (3) rounds of detailed routing. With nothing to repair it saves the routed layout unchanged.
 
-Both levels run a second round (``eco2``) on the first round's extraction, which repairs timing alone and routes only the nets it changed. At the top a round in mode ``shift`` (``eco_shift``) stands between the two. It repairs the hold of the reset pins, which reach the synchronizers' clears directly with ``scan_mode`` at 1 and whose hold the functional constraints drop.
+Both levels run a second round (``eco2``) on the first round's extraction, which repairs timing alone and routes only the nets it changed. At the top a round in mode ``shift`` (``eco_shift``) stands between the two. With ``scan_mode`` at 1 the reset pins reach the synchronizers' clears and the registers behind the bypass selects directly, and the functional constraints drop their hold. The round grows a chain of ``top_reset_delay_cell`` buffers on each reset pin's own net, behind its port buffer, until every path from the pin holds in shift mode with ``top_reset_hold_extra`` over the ECO's hold margin, and then repairs hold as the other rounds do. A chain at the registers' data pins would delay their functional paths as well. At the top every round also puts a buffer back on each input that repair left without one, and the first round repairs slews and loads to 40% under their limits, because sign-off reads up to half as much slew again at the far end of the inputs' long wires.
 
 Finishing
 ---------
