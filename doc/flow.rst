@@ -135,7 +135,7 @@ Routing
 
 Global routing runs on the level's signal layers and keeps a share of each layer's tracks free (``route_layer_adjustment``, 0.25 at the partition and 0.12 at the top). Setup is repaired on the global routes to the 15 ps margin, and detailed routing follows. The stage then extracts the routed layout and times it. If extraction refuses a layout with shorts, the stage times the global routes instead, so that its figures still reach the gate.
 
-At the top hold repair waits for the ECO's extraction, because on global routes the crossbar's gated clock branches read up to 110 ps later at the fast corner than once extracted. The top repairs design rules on placement estimates rather than on global routes, where the repair also buffered nearly every net that enters or crosses a partition against crosstalk, which no limit asks for. Before global routing every input net of the top gets the rule ``top_input_ndr``, 0.16 um on M7, because each runs about 200 um over ``u_part1`` from its pin on the south edge to its first cell in the spine.
+At the top hold repair waits for the ECO's extraction, because on global routes the crossbar's gated clock branches read up to 110 ps later at the fast corner than once extracted. The top repairs design rules on placement estimates rather than on global routes, where the repair also buffered nearly every net that enters or crosses a partition against crosstalk, which no limit asks for. Before global routing every input net of the top gets the rule ``top_input_ndr``, three times the spacing on M7, because each runs about 200 um over ``u_part1`` from its pin on the south edge to its first cell in the spine, side by side with the others.
 
 Routed ECO
 ----------

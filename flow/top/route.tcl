@@ -15,12 +15,14 @@ if {[info exists tool_repair_args]} {
 estimate_parasitics -placement
 repair_design {*}$repair_args
 
-# Widen the inputs' wires on M7
+# Space the inputs' wires on M7
 # Every input pin is on the south edge, and its wire runs about 200 um on M7
 # over u_part1 to its first cell in the spine, driven by the pin alone.
 # Sign-off read up to 391 ps of slew at their far ends against 320 ps
-# (top_real15); M7 at 0.16 um has a fifth of the resistance.
-create_ndr -name $top_input_ndr -width [list M7 $top_input_m7_width] -spacing [list M7 $top_input_m7_spacing]
+# (top_real15). Three times the spacing takes most of the coupling off these
+# wires, which run side by side. Wires of 0.16 um instead took 90 fF a net
+# and 528 ps at the first buffer (t13).
+create_ndr -name $top_input_ndr -spacing [list M7 $top_input_m7_spacing]
 set widened 0
 foreach port [all_inputs] {
   set net [get_nets -quiet -of_objects $port]
@@ -29,7 +31,7 @@ foreach port [all_inputs] {
     incr widened
   }
 }
-puts "route: $widened input nets widened on M7"
+puts "route: $widened input nets spaced on M7"
 
 # Route globally on M2 to M7
 # Pins inside a partition's edge band sit in gcells that its abstract blocks

@@ -80,9 +80,8 @@ set top_reset_hold_extra 10.0
 set top_reset_delay_limit 40
 
 # Routing
-set top_input_ndr wide_inputs
-set top_input_m7_width 0.16
-set top_input_m7_spacing 0.064
+set top_input_ndr spaced_inputs
+set top_input_m7_spacing 0.096
 # The crossbar's horizontal wires crowd the middle of the spine, so the top
 # keeps more of each layer's tracks for global routing than a partition.
 set route_layer_adjustment 0.12
