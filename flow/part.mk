@@ -71,7 +71,7 @@ $(PART)/route.odb: $(PART)/stamps/route.sum $(PART)/cts.odb
 	  $(PNR_RUN) $(ROOT)/flow/common/route.tcl > route.log 2>&1 || (tail -20 route.log; exit 1)
 
 # Routed ECO: repair on the extraction, route again what changed
-$(PART)/stamps/eco.sum: flow/common/eco.tcl $(COMMON_TCL) FORCE
+$(PART)/stamps/eco.sum: flow/common/eco.tcl flow/part/eco_moves.tcl $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(PART)/eco.odb: $(PART)/stamps/eco.sum $(PART)/route.odb

@@ -223,6 +223,23 @@ if {$repair} {
   if {$level eq "top"} {
     source $flow_dir/top/port_buffers.tcl
   }
+  # Move the cells under the sign-off deck's V0 markers
+  # The router reaches a few M1 pins with a via 3 nm off the pin, and its
+  # patch leaves the cell's V0 without flush M1 edges (V0.M1.AUX.3). A cell
+  # moved by a site is reached again from other tracks.
+  if {$level eq "part" && $stage eq "eco2"} {
+    source $flow_dir/part/eco_moves.tcl
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach {name sites} $part_eco_moves {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name to move"
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $sites * $site_width}] $y
+      puts "eco: $name moved by $sites sites"
+    }
+  }
   detailed_placement
   check_placement -verbose
   global_connect
