@@ -64,10 +64,6 @@ set top_tap_slew 20.0
 set scan_chains 56
 
 # Routed ECO
-# Sign-off read up to 55% more slew than the router at the far end of the
-# fabric inputs' 200 um wires over u_part1 (fab_in_data[126]: 391 against
-# 253 ps, top_real15), so the top repairs slews to 40% under the limit.
-set eco_slew_margin 40
 set top_port_buffer_cell BUFx2_ASAP7_75t_L
 
 # Shift mode
