@@ -237,6 +237,8 @@ if {$repair} {
       }
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + $sites * $site_width}] $y
+      # Hold the cell there, so that legalizing moves its neighbours instead
+      $inst setPlacementStatus FIRM
       puts "eco: $name moved by $sites sites"
     }
   }
