@@ -32,6 +32,11 @@ CASES = {
     "multi_2222": dict(extents=(2, 2, 2, 2), grid=(1, 2, 2, 3),
                        placement=[(0, 1, 0, 0), (0, 0, 1, 0), (0, 1, 1, 1), (0, 0, 0, 1), (0, 1, 0, 2), (0, 0, 1, 2)],
                        sweeps=3, weight=7209, seed=5555),
+    # One extent of 4 gives an odd extent sum, and a grid of one in t makes
+    # every partition its own t neighbour, read across the wrap from its banks
+    "slab_4222": dict(extents=(4, 2, 2, 2), grid=(2, 2, 2, 1),
+                      placement=[(0, 0, 0, 0), (1, 0, 0, 0), (0, 1, 0, 0), (1, 1, 0, 0), (0, 0, 1, 0), (1, 0, 1, 0)],
+                      sweeps=2, weight=6881, seed=4222),
 }
 
 # Size of the random step away from unity

@@ -80,6 +80,13 @@ module ssu_fabric_model
   int request_sequence;
   int request_partition;
 
+  // held partition requests and stray responses
+  int hold_buffer;
+  bit hold_wanted [0:PARTITIONS-1];
+  bit hold_taken [0:PARTITIONS-1];
+  logic [PACKET_BITS-1:0] held_response [0:PARTITIONS-1];
+  longint last_request_cycle [0:PARTITIONS-1];
+
   // traffic shaping
   int in_gap_percent;
   int response_delay_max;
@@ -249,6 +256,10 @@ module ssu_fabric_model
     for (int e = 0; e < REQUEST_ENTRIES; e++) begin
       request_busy[e] = 0;
       request_sent[e] = 0;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      hold_wanted[p] = 0;
+      hold_taken[p] = 0;
     end
   endfunction
 
@@ -421,6 +432,7 @@ module ssu_fabric_model
     int neighbour = header.neighbour;
     int sublattice;
     logic [LINK_BITS-1:0] link;
+    logic [PACKET_BITS-1:0] response;
     if (!run_active) report_error($sformatf("HALO_REQ from p%0d outside a run", requester));
     if (requester >= PARTITIONS || neighbour >= NEIGHBOURS || !site_is_valid(extent, header.site)) begin
       report_error($sformatf("HALO_REQ from p%0d for neighbour %0d site 0x%02h is malformed", requester, neighbour, header.site));
@@ -430,8 +442,60 @@ module ssu_fabric_model
     sublattice = neighbour_table[requester * NEIGHBOURS + neighbour];
     link = link_now(field_line(sublattice, header.site, header.direction));
     partition_requests++;
-    response_queue.push_back(make_packet(PKT_HALO_RSP, requester, header.site, header.direction, header.slot, neighbour, link));
+    last_request_cycle[requester] = fabric_cycle;
+    response = make_packet(PKT_HALO_RSP, requester, header.site, header.direction, header.slot, neighbour, link);
+
+    // Keep back the first answer for the chosen window, which stalls that partition's sweep
+    if (hold_wanted[requester] && !hold_taken[requester] && header.slot[6] == 1'(hold_buffer)) begin
+      held_response[requester] = response;
+      hold_taken[requester] = 1;
+      $display("fabric: holding the answer to p%0d slot 0x%02h at %0.1f ns", requester, header.slot, $realtime);
+      return;
+    end
+    response_queue.push_back(response);
     response_due.push_back(fabric_cycle + (response_delay_max > 0 ? $urandom_range(response_delay_max) : 0));
+  endfunction
+
+  function automatic bit owns_fabric_neighbour(input int partition);
+    for (int i = 0; i < NEIGHBOURS; i++) begin
+      if (owner_of(partition, i) == OWNER_FABRIC) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void hold_answers(input int buffer, input int mask);
+    hold_buffer = buffer;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      hold_wanted[p] = mask[p];
+      hold_taken[p] = 0;
+    end
+  endfunction
+
+  function automatic void release_answers();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (hold_taken[p]) begin
+        response_queue.push_back(held_response[p]);
+        response_due.push_back(fabric_cycle);
+      end
+      hold_wanted[p] = 0;
+      hold_taken[p] = 0;
+    end
+    $display("fabric: held answers released at %0.1f ns", $realtime);
+  endfunction
+
+  // Answer a window that has nothing outstanding, which the partition must drop
+  function automatic void send_stray_response(input int partition, input int buffer, input int entry);
+    int site = site_list[$urandom_range(sites - 1)];
+    logic [LINK_BITS-1:0] link;
+    for (int w = 0; w < LINK_BITS / 32; w++) link[32*w +: 32] = $urandom();
+    push_main(make_packet(PKT_HALO_RSP, partition, site, $urandom_range(DIRECTIONS - 1), {buffer[0], 6'(entry)}, 0, link), NOTE_PLAIN);
+  endfunction
+
+  function automatic bit answers_pending(input int mask);
+    foreach (response_queue[i]) begin
+      if (mask[header_of(response_queue[i]).partition]) return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void take_response(input packet_header_t header, input logic [LINK_BITS-1:0] link);
@@ -602,6 +666,35 @@ module ssu_fabric_model
 
   task automatic wait_requests_answered();
     do @(posedge fabric_clk); while (outstanding_requests() != 0);
+  endtask
+
+  // Wait until every partition of the mask has an answer held, or report the ones without
+  task automatic wait_held(input int mask, input int limit);
+    int waited = 0;
+    bit all_held;
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      all_held = 1;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (mask[p] && !hold_taken[p]) all_held = 0;
+      end
+    end while (!all_held && waited < limit);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (mask[p] && !hold_taken[p]) report_error($sformatf("no request of p%0d for window %0d within %0d cycles", p, hold_buffer, limit));
+    end
+  endtask
+
+  // Wait until the partitions of the mask have sent no request for a while and every answer to them has gone
+  task automatic wait_requests_quiet(input int mask, input int cycles);
+    longint latest;
+    do begin
+      @(posedge fabric_clk);
+      latest = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (mask[p] && last_request_cycle[p] > latest) latest = last_request_cycle[p];
+      end
+    end while (fabric_cycle - latest < cycles || answers_pending(mask) || !input_idle());
   endtask
 
   function automatic string describe();

@@ -42,6 +42,7 @@ module ssu_top_tb;
   int multipliers;
   real period_ns;
   real watchdog_us;
+  int test_mode;
 
   ssu_top dut (
     .core_clk(core_clk),
@@ -111,7 +112,7 @@ module ssu_top_tb;
   function automatic string default_case(input string test);
     case (test)
       "workload": return "workload_4444";
-      "span", "backpressure", "resets": return "span_2222";
+      "span", "backpressure", "resets", "stray": return "span_2222";
       "multi", "config": return "multi_2222";
       default: return "small_2222";
     endcase
@@ -396,6 +397,32 @@ module ssu_top_tb;
     check_reloaded_field(24);
   endtask
 
+  // Stall each partition on one halo window, then answer its other window, which has nothing outstanding
+  task automatic test_stray();
+    int mask = 0;
+    fabric.load_case(case_name);
+    fabric.request_percent = 5;
+    for (int p = 0; p < PARTITIONS; p++) mask[p] = fabric.owns_fabric_neighbour(p);
+    if (mask == 0) report_error($sformatf("case %s has no fabric neighbour to hold answers for", case_name));
+    if (fabric.sweep_count < 2) report_error("the stray response test needs a case of at least two sweeps");
+    configure_and_start(1);
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      fabric.wait_sweeps(buffer);
+      fabric.hold_answers(buffer, mask);
+      fabric.wait_held(mask, 20000);
+      fabric.wait_requests_quiet(mask, 2500);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (mask[p]) fabric.send_stray_response(p, 1 - buffer, $urandom_range(43));
+      end
+      fabric.wait_input_idle();
+      fabric.wait_cycles(200);
+      $display("bench: stray responses for window %0d sent to partitions %b with window %0d stalled", 1 - buffer, 6'(mask), buffer);
+      fabric.release_answers();
+    end
+    finish_run();
+    check_reloaded_field(24);
+  endtask
+
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "small";
@@ -404,8 +431,11 @@ module ssu_top_tb;
     if (!$value$plusargs("kind=%s", reset_kind_name)) reset_kind_name = "core";
     if (!$value$plusargs("multipliers=%d", multipliers)) multipliers = 0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = test_name == "workload" ? 600.0 : 200.0;
-    $display("bench: test %s, case %s", test_name, case_name);
+
+    // Run in test mode, where every internal reset follows its pin
+    if ($value$plusargs("scan_mode=%d", test_mode)) scan_mode = 1'(test_mode);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = test_name == "workload" ? 600.0 : test_name == "stray" ? 80.0 : 200.0;
+    $display("bench: test %s, case %s, scan_mode %b", test_name, case_name, scan_mode);
 
     fork
       begin
@@ -423,6 +453,7 @@ module ssu_top_tb;
       "multi": test_multi();
       "config": test_config();
       "backpressure": test_backpressure();
+      "stray": test_stray();
       "resets": begin
         if (reset_kind_name == "phase") test_reset_phase();
         else test_reset(reset_kind_name == "fabric" ? RESET_KIND_FABRIC : reset_kind_name == "both" ? RESET_KIND_BOTH : RESET_KIND_CORE);
@@ -435,6 +466,7 @@ module ssu_top_tb;
     if (sequencer.pulses != fabric.sweep_done_packets) report_error($sformatf("%0d seq_sweep_done pulses, %0d SWEEP_DONE packets", sequencer.pulses, fabric.sweep_done_packets));
     $display("bench: %0d SWEEP_DONE, %0d fabric requests checked, %0d partition requests answered, %0d packets in, %0d out",
       fabric.sweep_done_packets, fabric.responses_checked, fabric.partition_requests, fabric.packets_in, fabric.packets_out);
+    $display("bench: %0d partition port samples checked in reset", partition_reset_edges);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;

@@ -2,7 +2,8 @@
 # Top-level testbench runs in Verilator
 set -u
 cd "$(dirname "$0")/../.."
-build=build/bench/verilator
+# Set BENCH_BUILD to build elsewhere than the shared build folder
+build=${BENCH_BUILD:-build/bench/verilator}
 period_ns=0.689
 mkdir -p $build
 
