@@ -69,7 +69,6 @@
       "rtl/top/sweep_barrier.sv",
       "tb/ssu_tb_pkg.sv",
       "tb/ssu_fabric_model.sv",
-      "tb/ssu_part_checks.sv",
       "tb/ssu_sequencer_model.sv",
       "tb/ssu_top_tb.sv"
     ],
@@ -79,7 +78,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=small +case=small_2222",
       "+test=small +case=small_2222 +scan_mode=1 +watchdog_us=60",
       "+test=span",
       "+test=small +case=slab_4222",

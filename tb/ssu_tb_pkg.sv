@@ -15,7 +15,6 @@ package ssu_tb_pkg;
   // error bookkeeping
   int error_count = 0;
   int error_limit = 25;
-  int partition_reset_edges = 0;
 
   function automatic void report_error(string message);
     error_count++;

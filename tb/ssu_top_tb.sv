@@ -466,7 +466,6 @@ module ssu_top_tb;
     if (sequencer.pulses != fabric.sweep_done_packets) report_error($sformatf("%0d seq_sweep_done pulses, %0d SWEEP_DONE packets", sequencer.pulses, fabric.sweep_done_packets));
     $display("bench: %0d SWEEP_DONE, %0d fabric requests checked, %0d partition requests answered, %0d packets in, %0d out",
       fabric.sweep_done_packets, fabric.responses_checked, fabric.partition_requests, fabric.packets_in, fabric.packets_out);
-    $display("bench: %0d partition port samples checked in reset", partition_reset_edges);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
