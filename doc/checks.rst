@@ -98,23 +98,123 @@ netlist followed by the partition's) and follows each chain from
 ``scan_in[N]`` through the ``SI`` pins and ``QN`` outputs of the scan flops,
 and through any buffers and inverters between them, until it reaches
 ``scan_out[N]``. Because the SDFH flop has only ``QN``, every flop inverts the
-data, so a chain of odd length with no inverters arrives inverted. A flop
-that lies on no chain, a chain that forks or loops, and a chain that never
-reaches its output are failures before any simulation.
+data, so a chain of odd length with no inverters arrives inverted. The traced
+length and polarity are the expected figures of each chain. A flop that lies
+on no chain, a chain that forks or loops, a chain that never reaches its
+output and a level whose scan ports do not match the number of chains are
+failures before any simulation.
 
 The testbench ``tests/scan/scan_tb.sv`` then holds ``scan_en`` and
 ``scan_mode`` at 1 and the resets inactive, clocks every scan clock at 10 ns,
 and shifts a pseudo-random word through all chains at once for the longest
-chain's length plus 96 cycles. Each bit that leaves a chain is compared with
-the bit sent that chain's length earlier, inverted where the trace says so.
-The chain table and the instance are written to ``scan_chains.svh`` at run
-time.
+chain's length plus 96 cycles. Every flop starts unknown. The testbench
+compares each bit that leaves a chain with the bit sent that chain's length
+earlier, inverted where the trace says so, and writes every bit sent and
+received to ``scan_streams.txt``. The chain table and the instance are written
+to ``scan_chains.svh`` at run time.
+
+The script measures each chain's length from that record as the smallest
+delay after which every bit received is known and repeats the bits sent,
+either as sent or inverted, over at least 64 bits. A chain fails when its
+measured length or polarity differs from the trace, when an unknown bit
+leaves it after it has filled, when its output stays at one value, or when no
+delay fits. The check also fails when the testbench reports a failure or the
+simulation does not finish within ``SCAN_TIMEOUT`` seconds.
 
 The kit ships cell models only for the RVT cells (``_R``), while the netlist
 uses ``_L`` and ``_SL`` cells. The script therefore writes a wrapper for each
 cell that the netlist uses into the build folder, with the ``_R`` model inside,
 and empty modules for taps and fill. SRAMs are stubbed from their LEF pins,
 since they take no part in shifting.
+
+At the top the whole unit is simulated in one run: the netlist of top_real12
+with its six copies of part_real9, 604,810 cells and 163,599 scan flops, so
+that every one of the 56 chains shifts through its own cells. The cells run
+without their timing blocks, and the simulator must run with its optimization
+turned off, which ``SIM_NETLIST_RUN`` in ``tools/tools.mk`` provides. With the
+optimization on, the simulator held 4 to 6.5 GB for a single partition, and
+on the top with one partition it stalled for minutes on single clock edges
+from about cycle 130, at about 10 s a cycle. ``check-scan-top`` limits the
+simulator's address space to 14 GB. The simulation uses one core whatever
+thread count it is given.
+
+.. list-table:: Scan shift on part_real9 and top_real12, optimization off
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Scan flops
+     - Cycles
+     - Run time
+     - Peak memory
+     - Result
+   * - ``ssu_part``
+     - 8
+     - 25,149
+     - 3,240
+     - 6.3 min
+     - 1.2 GB
+     - PASS
+   * - ``ssu_top`` with six partitions
+     - 56
+     - 163,599
+     - 3,240
+     - 37.6 min
+     - 5.4 GB
+     - PASS
+
+Every chain of the unit measured the length and polarity that the trace
+gives:
+
+.. list-table:: Chains of the unit, expected and measured alike
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Length
+     - Data at ``scan_out``
+   * - 8p to 8p+6
+     - ``u_part<p>``
+     - 3,144
+     - as sent
+   * - 8p+7
+     - ``u_part<p>``
+     - 3,141
+     - inverted
+   * - 48 to 53
+     - top, ``core_clk``
+     - 1,736, 1,744, 1,736, 1,736, 1,736, 1,732
+     - as sent
+   * - 54
+     - top, ``fabric_clk``
+     - 1,147
+     - inverted
+   * - 55
+     - top, ``fabric_clk``
+     - 1,138
+     - as sent
+
+To see the check fail, you write a broken copy of a netlist with
+``tests/scan/break_chain.py``, which places each fault you name at a given
+flop of a given chain, and run the script on the copy by hand. Each fault of
+these copies was reported:
+
+.. list-table:: Scan shift on broken netlists
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - partition with the ``SI`` pin of flop 1,000 of chain 2 left open
+     - chains 2, 10, 18, 26, 34 and 42 end after 1,000 flops and 12,864 flops
+       lie on no chain: FAIL before simulation
+   * - the unit checked for 57 chains
+     - 56 scan inputs and no ``scan_in[56]``: FAIL before simulation
+   * - partition with flop 1,500 of chain 3 clocked on the falling edge and
+       ``SE`` of flop 2,000 of chain 5 left open, top with ``SE`` and ``D`` of
+       flop 800 of chain 50 tied to 0
+     - chains 3, 11, 19, 27, 35 and 43 measured 3,143 against 3,144, chains
+       5, 13, 21, 29, 37 and 45 delivered about 3,185 unknown bits each, and
+       chain 50 stuck at 0 from cycle 935: FAIL on these 13 chains alone
 
 Reset unknowns
 --------------

@@ -55,10 +55,11 @@ check-scan-part:
 	  --chains 8 --clocks core_clk --models $(KIT_MODELS) --lef $(SRAM_LEFS) \
 	  --testbench tests/scan/scan_tb.sv --work $(CHECKS)/scan/part --timeout $(SCAN_TIMEOUT)
 
+# Cap the simulation of the whole unit at 14 GB, because it runs beside layout jobs.
 check-scan-top:
 	SIM_RUN='$(SIM_NETLIST_CHECK)' python3 scripts/checks/scan_shift.py --netlist $(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST) \
 	  --top ssu_top --chains 56 --clocks core_clk fabric_clk --models $(KIT_MODELS) --lef $(SRAM_LEFS) \
-	  --testbench tests/scan/scan_tb.sv --work $(CHECKS)/scan/top --timeout $(SCAN_TIMEOUT)
+	  --testbench tests/scan/scan_tb.sv --work $(CHECKS)/scan/top --timeout $(SCAN_TIMEOUT) --memory-kb 14000000
 
 # Clock insertion and skew at the slow corner
 check-clock-part:

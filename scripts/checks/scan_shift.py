@@ -3,17 +3,23 @@
 
 import argparse
 import os
+import re
+import resource
 import shlex
 import signal
-import re
 import subprocess
 import sys
+import time
 from pathlib import Path
+
+import numpy
 
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
 INVERTERS = ("INV", "CKINV")
 SCAN_PREFIX = "SDF"
 EXTRA_CYCLES = 96
+MINIMUM_COMPARED = 64
+STREAMS = "scan_streams.txt"
 
 
 def strip_comments(text):
@@ -136,7 +142,12 @@ def flatten(modules, top):
     return nets, cells
 
 
+def scan_width(ports):
+    return sum(1 for name, _ in expand_bits(ports) if name.startswith("scan_in["))
+
+
 def trace_chains(top_ports, nets, cells, chains):
+    """Flops of each chain in shift order, with the polarity at its output."""
     loads = {}
     drivers = {}
     for cell, name, pins in cells:
@@ -147,6 +158,7 @@ def trace_chains(top_ports, nets, cells, chains):
             if (pin == "SI" and cell.startswith(SCAN_PREFIX)) or (pin == "A" and cell.startswith(REPEATERS)):
                 loads.setdefault(root, []).append((cell, name, pin))
 
+    port_names = {port for port, _ in top_ports}
     port_of = {}
     for port, _ in top_ports:
         port_of.setdefault(nets.find(port), []).append(port)
@@ -168,36 +180,60 @@ def trace_chains(top_ports, nets, cells, chains):
     results = []
     covered = set()
     for chain in range(chains):
-        root = nets.find(f"scan_in[{chain}]")
-        inverted = False
-        length = 0
-        fault = None
+        start = f"scan_in[{chain}]"
         end = f"scan_out[{chain}]"
+        flops = []
+        inverted = False
+        fault = None
+        if start not in port_names or end not in port_names:
+            results.append({"chain": chain, "length": 0, "inverted": False, "flops": flops,
+                            "fault": f"no {start if start not in port_names else end} port"})
+            continue
+        root = nets.find(start)
         while True:
             reached = [item for item in follow(root, inverted) if not (item[0] == "port" and item[1].startswith("scan_in"))]
             ports = [item for item in reached if item[0] == "port" and item[1] == end]
-            flops = [item for item in reached if item[0] == "flop"]
-            if ports and not flops:
+            next_flops = [item for item in reached if item[0] == "flop"]
+            if ports and not next_flops:
                 inverted = ports[0][2]
                 break
-            if len(flops) != 1:
-                fault = f"{len(flops)} scan inputs after {length} flops"
+            if len(next_flops) != 1:
+                fault = f"{len(next_flops)} scan inputs after {len(flops)} flops"
                 break
-            _, name, inverted = flops[0]
+            _, name, inverted = next_flops[0]
             if name in covered:
                 fault = f"loops at {name}"
                 break
             covered.add(name)
-            length += 1
+            flops.append(name)
+
             # The scan flop drives only QN, the complement of what it holds
             inverted = not inverted
             root = drivers.get((name, "QN"))
             if root is None:
                 fault = f"{name} has no QN net"
                 break
-        results.append((chain, length, inverted, fault))
+        results.append({"chain": chain, "length": len(flops), "inverted": inverted, "flops": flops, "fault": fault})
     scan_flops = {name for cell, name, _ in cells if cell.startswith(SCAN_PREFIX)}
     return results, scan_flops - covered
+
+
+def trace_level(modules, top, chains, label):
+    """Trace one module's chains and print them; the count of faults comes back too."""
+    nets, cells = flatten(modules, top)
+    results, missed = trace_chains(expand_bits(modules[top]["ports"]), nets, cells, chains)
+    faults = 0
+    for result in results:
+        polarity = "inverting" if result["inverted"] else "same polarity"
+        print(f"scan: {label} chain {result['chain']} has {result['length']} flops, {polarity}"
+              + (f", breaks: {result['fault']}" if result["fault"] else ""))
+        faults += result["fault"] is not None
+    scan_flops = sum(1 for cell, _, _ in cells if cell.startswith(SCAN_PREFIX))
+    print(f"scan: {label} has {len(cells)} cells, {scan_flops} scan flops, {len(missed)} on no chain")
+    if missed:
+        print(f"scan: FAIL {len(missed)} scan flops of {label} on no chain, such as {sorted(missed)[0]}")
+        faults += 1
+    return results, cells, faults
 
 
 def read_model_ports(model_dir):
@@ -294,13 +330,14 @@ def write_cells(path, used, model_ports, lef_paths, kit_macros, physical):
     return missing
 
 
-def write_chains(path, top, ports, results, clocks):
+def write_chains(path, top, ports, results, clocks, cycles):
     chains = len(results)
-    cycles = max(length for _, length, _, _ in results) + EXTRA_CYCLES
     lines = [f"localparam int CHAINS = {chains};",
              f"localparam int CYCLES = {cycles};",
-             "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(length) for _, length, _, _ in results) + "};",
-             "localparam bit INVERT [CHAINS] = '{" + ", ".join(str(int(inverted)) for _, _, inverted, _ in results) + "};",
+             f"localparam int MINIMUM_COMPARED = {MINIMUM_COMPARED};",
+             "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(result["length"]) for result in results) + "};",
+             "localparam bit INVERT [CHAINS] = '{" + ", ".join(str(int(result["inverted"])) for result in results) + "};",
+             f'localparam string STREAMS = "{STREAMS}";',
              "logic [CHAINS-1:0] scan_in;",
              "wire [CHAINS-1:0] scan_out;",
              "",
@@ -322,6 +359,80 @@ def write_chains(path, top, ports, results, clocks):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def simulate(command, folder, timeout, memory_kb):
+    """Run the simulator in its own session and echo the testbench's progress."""
+    def limit():
+        if memory_kb:
+            resource.setrlimit(resource.RLIMIT_AS, (memory_kb * 1024, memory_kb * 1024))
+
+    start = time.monotonic()
+    shown = 0
+    log_path = folder / "sim.log"
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT,
+                                   start_new_session=True, preexec_fn=limit)
+        while True:
+            pid, status, usage = os.wait4(process.pid, os.WNOHANG)
+            lines = log_path.read_text(errors="replace").splitlines()
+            complete = len(lines) if pid else max(len(lines) - 1, 0)
+            for line in lines[shown:complete]:
+                if line.startswith("scan_tb:") and " chain " not in line:
+                    print(line, flush=True)
+            shown = max(shown, complete)
+            if pid:
+                break
+            if time.monotonic() - start > timeout:
+                os.killpg(process.pid, signal.SIGKILL)
+                _, status, usage = os.wait4(process.pid, 0)
+                return None, time.monotonic() - start, usage.ru_maxrss
+            time.sleep(5)
+    return os.waitstatus_to_exitcode(status), time.monotonic() - start, usage.ru_maxrss
+
+
+def read_streams(path, chains, cycles):
+    """Bits sent and received a chain and a cycle; 2 stands for an unknown bit."""
+    if not path.exists():
+        return None, None
+    codes = {"0": 0, "1": 1}
+    sent = []
+    received = []
+    for line in path.read_text().split("\n"):
+        words = line.split()
+        if len(words) != 2 or len(words[0]) != chains or len(words[1]) != chains:
+            continue
+        sent.append([codes.get(bit, 2) for bit in reversed(words[0])])
+        received.append([codes.get(bit, 2) for bit in reversed(words[1])])
+    if len(sent) != cycles:
+        return None, None
+    return numpy.array(sent, dtype=numpy.int8).T, numpy.array(received, dtype=numpy.int8).T
+
+
+def measure(sent, received):
+    """Delay and polarity at which the received bits repeat the sent ones, or what went wrong."""
+    cycles = len(received)
+    unknown = numpy.flatnonzero(received == 2)
+    if len(unknown) == cycles:
+        return None, None, "unknown in every cycle"
+    first = int(unknown[-1]) + 1 if len(unknown) else 0
+    if cycles - first < MINIMUM_COMPARED:
+        return None, None, f"{len(unknown)} unknown bits, the last at cycle {first - 1}"
+    known = received[first:]
+    if (known == known[0]).all():
+        return None, None, f"stuck at {known[0]} from cycle {first}"
+    for delay in range(first, cycles - MINIMUM_COMPARED + 1):
+        reference = sent[:cycles - delay]
+        segment = received[delay:]
+        if (reference < 2).all() and (segment == reference).all():
+            return delay, False, None
+        if (reference < 2).all() and (segment == 1 - reference).all():
+            return delay, True, None
+    return None, None, f"no delay from {first} to {cycles - MINIMUM_COMPARED} repeats the bits sent"
+
+
+def polarity(inverted):
+    return "inverted" if inverted else "as sent"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then its blocks'")
@@ -334,7 +445,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", default=os.environ.get("SIM_RUN", ""),
                         help="the simulator's command, to which the file list and the top are added")
-    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds of the simulation")
+    parser.add_argument("--memory-kb", type=int, default=0, help="address space of the simulation, as ulimit -v")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -356,24 +468,23 @@ def main():
         print(f"scan: module {args.top} is not in the netlist")
         print(f"scan: FAIL {args.top}")
         return 1
-    nets, cells = flatten(modules, args.top)
-    top_ports = expand_bits(modules[args.top]["ports"])
-    results, missed = trace_chains(top_ports, nets, cells, args.chains)
-    failures = 0
-    for chain, length, inverted, fault in results:
-        print(f"scan: chain {chain} has {length} flops, {'inverting' if inverted else 'same polarity'}"
-              + (f", breaks: {fault}" if fault else ""))
-        failures += fault is not None
-    scan_flops = sum(1 for cell, _, _ in cells if cell.startswith(SCAN_PREFIX))
-    print(f"scan: {len(cells)} cells, {scan_flops} scan flops, {len(missed)} on no chain")
-    if missed:
-        print(f"scan: FAIL {len(missed)} scan flops on no chain, such as {sorted(missed)[0]}")
-        failures += 1
-    if failures:
+    faults = 0
+    width = scan_width(modules[args.top]["ports"])
+    if width != args.chains:
+        print(f"scan: FAIL {args.top} has {width} scan inputs, {args.chains} chains expected")
+        faults += 1
+    results, cells, found = trace_level(modules, args.top, args.chains, args.top)
+    faults += found
+    if faults:
         print(f"scan: FAIL {args.top}, the chains cannot be simulated")
         return 1
 
-    # Write the cell wrappers and the chain table
+    # Name the block instance that each chain passes through
+    blocks = {name for cell, name, _ in modules[args.top]["instances"] if cell in modules}
+    for result in results:
+        result["blocks"] = sorted({flop.split("/", 1)[0] for flop in result["flops"]} & blocks)
+
+    # Write the cell wrappers, the chain table and the file list
     used = {cell for cell, _, _ in cells}
     kit_macros = {Path(lef).stem for lef in args.lef}
     missing = write_cells(work / "cells.v", used, read_model_ports(args.models), args.lef, kit_macros,
@@ -381,35 +492,52 @@ def main():
     if missing:
         print(f"scan: FAIL no model for {', '.join(sorted(missing)[:5])}")
         return 1
-    write_chains(work / "scan_chains.svh", args.top, modules[args.top]["ports"], results, args.clocks)
+    cycles = max(result["length"] for result in results) + EXTRA_CYCLES
+    write_chains(work / "scan_chains.svh", args.top, modules[args.top]["ports"], results, args.clocks, cycles)
     model_files = [str(path) for path in sorted(Path(args.models).glob("asap7sc7p5t_*.v"))]
     file_list = [f"+incdir+{work}"] + model_files + [str(work / "cells.v")] \
         + [str(Path(path).resolve()) for path in args.netlist] + [str(Path(args.testbench).resolve())]
     (work / "files.f").write_text("\n".join(file_list) + "\n")
+    del modules, cells
 
     # Shift a pattern through every chain
+    for stale in (STREAMS, "sim.log"):
+        (work / stale).unlink(missing_ok=True)
     command = shlex.split(args.simulator) + ["-f", str(work / "files.f"), "--top", "scan_tb"]
-    print(f"scan: simulating {args.chains} chains in {work}")
-
-    # Run in a session of its own, so that a time-out ends the simulator too
-    process = subprocess.Popen(command, cwd=work, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
-    try:
-        output, _ = process.communicate(timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.communicate()
+    print(f"scan: simulating {args.chains} chains for {cycles} cycles in {work}", flush=True)
+    status, seconds, peak = simulate(command, work, args.timeout, args.memory_kb)
+    output = (work / "sim.log").read_text(errors="replace")
+    print(f"scan: simulation took {seconds / 60:.1f} min, peak {peak / 1e6:.2f} GB resident")
+    if status is None:
         print(f"scan: FAIL the simulation ran past {args.timeout} s")
         return 1
-    (work / "sim.log").write_text(output)
-    lines = [line for line in output.splitlines() if line.startswith("scan_tb:")]
-    for line in lines:
-        print(line)
-    verdict = [line for line in lines if line.startswith("scan_tb: PASS") or line.startswith("scan_tb: FAIL")]
-    if process.returncode != 0 or not verdict or not verdict[-1].startswith("scan_tb: PASS"):
-        print(f"scan: simulator exit {process.returncode}, log in {work / 'sim.log'}")
+    sent, received = read_streams(work / STREAMS, args.chains, cycles)
+    if sent is None:
+        print(f"scan: simulator exit {status} without the streams of {cycles} cycles, log in {work / 'sim.log'}")
         print("\n".join(output.splitlines()[-15:]))
         print(f"scan: FAIL {args.top}")
+        return 1
+
+    # Measure every chain's length and polarity from what it delivered
+    print(f"scan: {'chain':>5} {'block':>8} {'expected':>16} {'measured':>16}  verdict")
+    failures = 0
+    for result in results:
+        delay, inverted, fault = measure(sent[result["chain"]], received[result["chain"]])
+        expected = f"{result['length']} {polarity(result['inverted'])}"
+        shown = "-" if delay is None else f"{delay} {polarity(inverted)}"
+        if fault is None and (delay != result["length"] or inverted != result["inverted"]):
+            fault = "differs from the trace"
+        block = ",".join(result["blocks"]) or args.top
+        print(f"scan: {result['chain']:>5} {block:>8} {expected:>16} {shown:>16}  {'FAIL, ' + fault if fault else 'PASS'}")
+        failures += fault is not None
+
+    # Hold the testbench's own comparison to the same verdict
+    verdicts = [line for line in output.splitlines() if line.startswith(("scan_tb: PASS", "scan_tb: FAIL"))]
+    testbench_passed = status == 0 and verdicts and verdicts[-1].startswith("scan_tb: PASS")
+    if not testbench_passed:
+        print(f"scan: simulator exit {status}, {verdicts[-1] if verdicts else 'no verdict'}, log in {work / 'sim.log'}")
+    if failures or not testbench_passed:
+        print(f"scan: FAIL {args.top}, {failures} of {args.chains} chains")
         return 1
     print(f"scan: PASS {args.top}, {args.chains} chains")
     return 0

@@ -15,6 +15,7 @@ module scan_tb;
   int unknown [CHAINS];
   int compared [CHAINS];
   int failed = 0;
+  int streams;
 
   always #5 clock = ~clock;
 
@@ -33,6 +34,10 @@ module scan_tb;
       unknown[chain] = 0;
       compared[chain] = 0;
     end
+    streams = $fopen(STREAMS, "w");
+    if (streams == 0) begin
+      $fatal(1, "scan_tb: cannot write %s", STREAMS);
+    end
     $display("scan_tb: shifting %0d cycles through %0d chains", CYCLES, CHAINS);
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
@@ -43,9 +48,13 @@ module scan_tb;
         scan_in[chain] = state[chain % 64] ^ state[(chain * 7 + 3) % 64];
       end
       sent[cycle] = scan_in;
+      if (cycle % 1000 == 999) begin
+        $display("scan_tb: cycle %0d of %0d", cycle + 1, CYCLES);
+      end
 
-      // Compare what left each chain before the rising edge
+      // Record and compare what left each chain before the rising edge
       #4;
+      $fdisplay(streams, "%b %b", scan_in, scan_out);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= LENGTH[chain]) begin
           compared[chain]++;
@@ -58,9 +67,11 @@ module scan_tb;
       end
     end
 
+    $fclose(streams);
+
     // Report each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (errors[chain] != 0 || unknown[chain] != 0 || compared[chain] < 64) begin
+      if (errors[chain] != 0 || unknown[chain] != 0 || compared[chain] < MINIMUM_COMPARED) begin
         failed++;
         $display("scan_tb: FAIL chain %0d, length %0d: %0d of %0d bits wrong, %0d unknown", chain, LENGTH[chain],
                  errors[chain], compared[chain], unknown[chain]);
