@@ -32,4 +32,4 @@ export SIM_RUN = $(SIM) sim
 # Four-state simulation of a routed netlist with the kit's cell models
 # Without their specify blocks: the partition's scan shift ran past an hour
 # with them and took nine minutes without (25,149 flops in 8 chains).
-export SIM_NETLIST_RUN = $(SIM) sim -nospecify --threads 4
+export SIM_NETLIST_RUN = env POPPY_OPT=0 $(SIM) sim -nospecify --threads 1
