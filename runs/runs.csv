@@ -57,3 +57,7 @@ part_real15,ssu_part,final,15.4,0.0,10.1,0,0,17454.3,99807
 top_real13,ssu_top,eco,-2.2,-2.2,-15.8,,0,9062.1,53690
 top_real14,ssu_top,final,4.5,0.0,13.8,0,0,8782.7,51536
 top_real15,ssu_top,final,5.3,0.0,12.0,0,0,9210.6,57442
+top_real18,ssu_top,final,5.4,0.0,13.7,0,0,9007.1,53428
+part_real16,ssu_part,final,15.4,0.0,10.1,0,0,17454.3,99807
+top_trial16,ssu_top,route,-124.4,-229.3,-7.5,0,34,8532.2,47401
+top_trial17,ssu_top,route,-23.4,-191.2,-13.5,0,0,8580.2,47026
