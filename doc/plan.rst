@@ -3,7 +3,7 @@ Avellino-SSU specification
 
 Avellino-SSU is the stout link-smearing unit of the lattice QCD accelerator, built on the ASAP7 PDK for a core clock of 1.45 GHz. In one sweep it replaces every gauge link U of its lattice with exp(iQ) U, where Q is built from the weighted sum of the six staples around the link. The chip carries two of these units beside its Dirac-operator engines.
 
-The unit has two levels. Six identical partitions (``ssu_part``, placed as ``u_part0`` to ``u_part5``) each smear one sub-lattice of up to 4x4x4x4 sites. The top (``ssu_top``) connects them to each other and to the chip fabric, decodes configuration packets, runs the sweep barrier and crosses between the core and fabric clocks. Each partition is hardened once and placed six times, and both levels are signed off under these names. The unit holds about 500,000 cells after synthesis (about 637,000 placed, taps and buffers included) and 66 SRAM macros.
+The unit has two levels. Six identical partitions (``ssu_part``, placed as ``u_part0`` to ``u_part5``) each smear one sub-lattice of up to 4x4x4x4 sites. The top (``ssu_top``) connects them to each other and to the chip fabric, decodes configuration packets, runs the sweep barrier and crosses between the core and fabric clocks. Each partition is hardened once and placed six times, and both levels are signed off under these names. The unit holds about 493,000 cells after synthesis (about 652,000 placed, taps and buffers included) and 66 SRAM macros.
 
 What you see at the ports is specified in :doc:`interface`. The arithmetic of the engine and its one-site schedule are in :doc:`engine`, the units of the partition in :doc:`partition` and those of the top in :doc:`top`, and the model-checked halo, reload and barrier protocol in :doc:`protocol`.
 
@@ -167,7 +167,7 @@ Sizing
 
 ``MULTIPLIERS`` is a parameter of ``ssu_part`` with a default of 4 and an accepted range of 2 to 4. The top never overrides it. Its value is set from the first synthesis of the partition and recorded in :doc:`engine`.
 
-The first estimate was 50,000 cells a partition. Synthesis at ``MULTIPLIERS`` = 2 gives about 78,400, because the engine's operand store and microprogram decode are larger than planned: the engine alone synthesizes to about 72,200 cells, and the banks, fetch, halo, write-back and sweep logic take the other 6,200. Layout adds taps, clock buffers, hold buffers and repair buffers. The table gives the planned size from the last runs (part_real9 and top_real12).
+The first estimate was 50,000 cells a partition. Synthesis at ``MULTIPLIERS`` = 2 gives about 77,600, because the engine's operand store and microprogram decode are larger than planned: the engine alone synthesizes to about 72,200 cells, and the banks, fetch, halo, write-back and sweep logic take the rest. Layout adds taps, clock buffers, hold buffers and repair buffers. The table gives the planned size from the layouts that went to sign-off (part_real16 and top_real18).
 
 .. list-table:: Planned cells
    :header-rows: 1
@@ -178,22 +178,22 @@ The first estimate was 50,000 cells a partition. Synthesis at ``MULTIPLIERS`` = 
      - After routing
      - Macros
    * - Partition
-     - 78,400 (25,149 registers)
-     - 7,100 repair, 4,800 taps, 4,700 hold, 2,100 clock
-     - about 96,700 (ceiling 100,000)
+     - 77,600 (25,149 registers)
+     - repair, hold, clock and about 4,800 taps
+     - about 99,800 (ceiling 100,000)
      - 11
    * - Top, own logic
      - 27,800
-     - 17,300 repair, 8,700 hold, 3,800 taps, 1,300 clock
-     - about 57,300 (ceiling 54,000)
+     - 12,600 repair, 7,200 hold, 3,100 taps, 1,600 clock
+     - about 53,400 (ceiling 54,000)
      - 0
    * - Unit
-     - 498,000
+     - 493,400
      -
-     - about 637,000
+     - about 652,000
      - 66
 
-The top's repair buffers are mostly on the crossbar's long spine wires, and its hold buffers on the partition inputs. Both are work items of the top's flow rather than of its RTL.
+The top's repair buffers are mostly on the crossbar's long spine wires, and its hold buffers on the partition inputs and the output FIFO's entries.
 
 Floorplan
 ---------
