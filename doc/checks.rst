@@ -491,8 +491,8 @@ The routing record is timed with extracted parasitics. The table goes to
 Results on the present layouts
 ------------------------------
 
-The partition is part_real9 (78,525 cells after synthesis, 96,677 after
-routing) and the top is top_real12 (57,318 cells) with six copies of it, as
+The partition is part_real16 (77,574 cells after synthesis, 99,807 after
+routing) and the top is top_real18 (53,428 cells) with six copies of it, as
 ``make`` builds them. Each row names what was run; figures are at SS unless
 the row says otherwise.
 
@@ -503,52 +503,49 @@ the row says otherwise.
      - Partition
      - Top with six partitions
    * - Scan shift
-     - 8 chains of 3,141 to 3,144 flops, 25,149 flops, none off a chain, 96
-       bits each arrived as sent: PASS in 9 minutes without the cells'
-       timing blocks (with them the simulation ran past its hour, at 13 GB)
-     - not run: four-state simulation of 605,000 cells, at 13 GB for each
-       96,000-cell partition, does not fit this machine
+     - 8 chains, 25,149 flops, each chain's length and polarity as traced
+       (part_real9 and part_real16): PASS
+     - 56 chains through the unit's 604,810 cells: see the scan section for
+       top_real12; on top_real18, see ``runs/signoff_top2.rst``
    * - Reset unknowns
      - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
        levels)
      - (same run)
    * - Flat timing, ``func``
-     - setup +5.8 ps, hold +31.3 ps at SS and +7.9 ps at FF: PASS
-     - core_clk setup +4.8 ps; setup -99.3 ps on the reset pins' bound
-       through the scan-mode bypass of ``part_rst_n``, hold -19.0 ps at FF on
-       ``seq_status[6:4]``: FAIL
+     - setup +15.6 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
+     - setup +5.4 ps, hold +21.7 ps at SS and +10.1 ps at FF, every net
+       annotated: PASS
    * - Flat timing, ``shift``
-     - setup +4,395.5 ps, hold +31.3 ps at SS and +7.9 ps at FF: PASS
-     - hold -233.5 ps at SS and -165.2 ps at FF on paths from the reset pins:
-       FAIL
+     - setup +4,587.2 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
+     - setup +230.9 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
    * - Clock insertion
-     - 246.7 to 282.4 ps, skew 35.7 ps: PASS
-     - 544.6 to 635.9 ps, skew 91.4 ps; the trunk reaches each partition's
-       first buffer at 338.8 to 357.0 ps against 330: FAIL
+     - 235.2 to 275.9 ps, skew 40.7 ps: PASS
+     - 520.3 to 610.3 ps, skew 89.9 ps; the trunk reaches each partition's
+       first buffer at 291.4 to 317.9 ps against 330, and each partition's
+       tree adds 269.6 to 272.6 ps: PASS
    * - Floorplan
-     - SLVT 12.7%, every pin and macro in place: PASS
-     - channels, pins, SLVT 30.3%: PASS
+     - utilization 64.0% against 62 (within 4 points), SLVT 23.2%, every pin
+       and macro in place: PASS
+     - die 671.8 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 26.4%:
+       PASS
    * - Layer RC
-     - capacitance -9.6% (wire alone -19.3%), slack 69.7 ps apart at
-       ``u_writeback.entry_q[200]``: FAIL
-     - capacitance -24.2% (wire alone -31.2%), slack 85.6 ps apart at the
-       crossbar's ring data: FAIL
+     - capacitance -1.46% (wire alone -2.98%), slack 31.7 ps apart at
+       ``u_service.xb_req_in_ready``: FAIL
+     - capacitance -2.87% (wire alone -3.75%), slack 103.1 ps apart at
+       ``u_part0/xb_in_link[178]``: FAIL
    * - Stage margins
-     - synthesis +27.7 ps against 70: FAIL (the placement and clock tree
-       records in the build folder come from a rerun on 6 threads; part_real9
-       placed at +79.2 ps and met 35 ps at the tree with +38.7 ps)
-     - synthesis +132.3, placement +93.0, tree +37.0, ECO +4.8 ps met; the
-       routing stage before the ECO read -27.8 ps: FAIL
+     - synthesis +105.1, placement +71.4, tree +47.6, routing +31.4, ECO
+       +15.6 ps: PASS
+     - synthesis +115.9 and ECO +5.4 ps met; placement +51.4, tree -38.6,
+       routing -16.2 ps: FAIL
 
-The flat misses of the top are all on port and reset paths. The reset bound
-through ``part_rst_n`` runs through an OA222 in which ``scan_mode`` at 0 makes
-the pins' input non-controlling, which static timing does not see. The port
-budgets of the sign-off SDC helper count from the mean clock arrival of the
-design that is loaded, and in the flat design that mean includes the
-partitions' registers; these paths have not yet been compared with the top's
-own sign-off timing. The layer RC fits of ``flow/rc`` were made on earlier
-layouts and were not fitted again: a new fit changes the flow's estimates and
-therefore the layouts that sign-off judged.
+The fitted layer RC brings the total capacitance within 1.5% and 3% of the
+extraction, but one wire value per micron cannot follow both the coupled
+short nets and the long lone wires, and the worst paths at both levels are
+port paths on such wires. The top's stage margins fall on the crossbar's
+paths across the spine, which the fitted estimate now prices close to the
+extraction, so the placed and clock tree stages no longer read the margin
+that the old estimate showed.
 
 Seen to fail
 ------------
