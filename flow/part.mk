@@ -29,7 +29,8 @@ $(PART)/stamps/synth.sum: $(PART_RTL) $(PART_DESIGN) tools/synth.tcl $(FLOW_SETT
 $(PART)/synth/ssu_part.v: $(PART)/stamps/synth.sum
 	@mkdir -p $(PART)/synth
 	cd $(PART)/synth && SYNTH_TOP=ssu_part SYNTH_FILES="$(abspath $(PART_RTL))" SYNTH_SDC=$(PART_SDC) \
-	  SYNTH_NETLIST=$@ $(SYNTH_RUN) > synth.log 2>&1 || (tail -20 synth.log; exit 1)
+	  SYNTH_NETLIST=$@.new $(SYNTH_RUN) > synth.log 2>&1 || (tail -20 synth.log; exit 1)
+	@if cmp -s $@.new $@; then rm $@.new; echo "synthesis: netlist unchanged"; else mv $@.new $@; fi
 	cp $(PART_SDC) $(PART)/synth/ssu_part.sdc
 	@grep -E "FLOW-040|cells$$" $(PART)/synth/synth.log | head -3
 

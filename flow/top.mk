@@ -53,7 +53,8 @@ $(TOP)/stamps/synth.sum: $(TOP_RTL) tools/synth.tcl $(TOP_SETTINGS) $(FLOW_SETTI
 $(TOP)/synth/ssu_top.v: $(TOP)/stamps/synth.sum
 	@mkdir -p $(TOP)/synth
 	cd $(TOP)/synth && $(TOP_ENV) SYNTH_TOP=ssu_top SYNTH_FILES="$(abspath $(TOP_RTL))" SYNTH_SDC=$(TOP_SDC) \
-	  SYNTH_BLACKBOXES=ssu_part SYNTH_NETLIST=$@ $(SYNTH_RUN) > synth.log 2>&1 || (rm -f $@; tail -20 synth.log; exit 1)
+	  SYNTH_BLACKBOXES=ssu_part SYNTH_NETLIST=$@.new $(SYNTH_RUN) > synth.log 2>&1 || (rm -f $@.new; tail -20 synth.log; exit 1)
+	@if cmp -s $@.new $@; then rm $@.new; echo "synthesis: netlist unchanged"; else mv $@.new $@; fi
 	cp $(TOP_SDC) $(TOP)/synth/ssu_top.sdc
 	@grep -E "cells$$" $(TOP)/synth/synth.log | head -3
 
