@@ -505,8 +505,8 @@ the row says otherwise.
    * - Scan shift
      - 8 chains, 25,149 flops, each chain's length and polarity as traced
        (part_real9 and part_real16): PASS
-     - 56 chains through the unit's 604,810 cells: see the scan section for
-       top_real12; on top_real18, see ``runs/signoff_top2.rst``
+     - 56 chains through the unit, each chain's length and polarity as
+       traced (1,138 to 3,144 flops), on part_real16 and top_real18: PASS
    * - Reset unknowns
      - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
        levels)
