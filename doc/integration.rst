@@ -3,44 +3,44 @@ Chip integration
 
 The unit reaches the chip as one hardened block, ``ssu_top``, with the six partitions ``u_part0`` to ``u_part5`` inside it. You place it beside the Dirac-operator engines, connect its south-edge pins to the fabric and to the chip sequencer, land the supply bumps on its M9 straps and feed ``core_clk`` into its southwest corner. The views that you receive are built by ``make handoff`` and are described in :doc:`flow`, with the manifest that names the run and the commit of each view.
 
-The ports and their protocols are specified in :doc:`interface`. This page gives what the chip needs beyond them. Each figure names the run that measured it. The records are in ``runs/``, and the outline figures will change with the next floorplan, which aims at a partition of about 215 x 192 um and a die of about 672 x 448 um.
+The ports and their protocols are specified in :doc:`interface`. This page gives what the chip needs beyond them. Each figure names the run that measured it. The records are in ``runs/``.
 
 Outline
 -------
 
-.. list-table:: Outline (abstracts of top_real12 and part_real9)
+.. list-table:: Outline (top_real18 and part_real16)
    :header-rows: 1
 
    * - Item
      - Figure
      - Run
    * - Die of ``ssu_top``, origin at its southwest corner
-     - 827.28 x 376.92 um
-     - top_real12
+     - 671.76 x 448.2 um
+     - top_real18
    * - Partition ``ssu_part``
-     - 266.976 x 156.06 um
-     - part_real9
+     - 215.136 x 191.7 um
+     - part_real16
    * - South row, ``u_part0`` to ``u_part2``, orientation N
-     - origins (2.16, 2.16), (279.936, 2.16) and (557.712, 2.16) um
-     - top_real12
+     - origins (2.16, 2.16), (228.096, 2.16) and (454.032, 2.16) um
+     - top_real18
    * - North row, ``u_part3`` to ``u_part5``, orientation FS
-     - origins at the same x, y = 218.70 um
-     - top_real12
+     - origins at the same x, y = 254.34 um
+     - top_real18
    * - Channels between partitions, die edge
-     - 10.8 um, 2.16 um
-     - top_real12
+     - 10.8 um, 2.16 um (2.592 um on the east)
+     - top_real18
    * - Spine between the rows
-     - 60.48 um, y = 158.22 to 218.70 um
-     - top_real12
+     - 60.48 um, y = 193.86 to 254.34 um
+     - top_real18
 
 The unit routes M1 to M7 and uses M8 and M9 for power only. The abstract blocks every layer from M1 to M9 over the whole die, apart from the pins. The chip must route nothing over the unit, and its own power grid connects only to the unit's M9 straps.
 
 Pin map
 -------
 
-Every signal pin lies on the south edge on M7, at a pitch of 0.128 um, with a pin shape 0.032 um wide. The data, sequencer and scan pins stand over ``u_part1``, and M7 carries them north over the partition into the spine. The table gives the x range of each group in top_real12.
+Every signal pin lies on the south edge on M7, at a pitch of 0.128 um, with a pin shape 0.032 um wide. The data, sequencer and scan pins stand over ``u_part1``, and M7 carries them north over the partition into the spine. The table gives the x range of each group in top_real18.
 
-.. list-table:: South-edge pins (top_real12)
+.. list-table:: South-edge pins (top_real18)
    :header-rows: 1
 
    * - Pins
@@ -51,51 +51,51 @@ Every signal pin lies on the south edge on M7, at a pitch of 0.128 um, with a pi
      - 6.032
    * - ``scan_en``
      - 1
-     - 313.680
+     - 252.752
    * - ``scan_in[55:0]``
      - 56
-     - 313.808 to 320.848
+     - 252.880 to 259.920
    * - ``scan_mode``
      - 1
-     - 320.976
+     - 260.048
    * - ``scan_out[55:0]``
      - 56
-     - 321.104 to 328.144
+     - 260.176 to 267.216
    * - ``seq_busy``, ``seq_error``, ``seq_start``
      - 3
-     - 328.272 to 328.528
+     - 267.344 to 267.600
    * - ``seq_status[7:0]``, ``seq_sweep_done``
      - 9
-     - 328.656 to 329.680
+     - 267.728 to 268.752
    * - ``core_rst_n``, ``fabric_rst_n``
      - 2
-     - 333.136, 333.520
+     - 271.184, 271.568
    * - ``fab_in_data[255:0]``, ``fab_in_ready``, ``fab_in_valid``
      - 258
-     - 397.392 to 430.288
+     - 320.848 to 353.744
    * - ``fabric_clk``
      - 1
-     - 439.376
+     - 356.496
    * - ``fab_out_data[255:0]``, ``fab_out_ready``, ``fab_out_valid``
      - 258
-     - 474.960 to 507.856
+     - 394.704 to 427.600
 
 Supplies and bumps
 ------------------
 
 ``VDD`` and ``VSS`` are the only supplies. In the abstract each one is a pin made of the unit's M9 straps, which run the full height of the die. The bumps sit on a checkerboard centred on the die, and each bump pad covers two straps of its own net.
 
-.. list-table:: Supply pins and bumps (top_real12)
+.. list-table:: Supply pins and bumps (top_real18)
    :header-rows: 1
 
    * - Item
      - Figure
    * - M9 straps
-     - 94 for each net, 1.6 um wide, 8.75 um apart on one net, the nets interleaved
+     - 76 for each net, 1.6 um wide, 8.75 um apart on one net, the nets interleaved
    * - Bump pitch and pad
      - 35 um checkerboard, 16 um pad, bumps of one rail about 50 um apart
    * - Bumps
-     - 24 columns by 11 rows, 132 for each net, the first at (11.14, 13.46) um on ``VDD``
+     - 19 columns by 13 rows, 124 on ``VDD`` and 123 on ``VSS``, the first at (20.88, 14.10) um on ``VDD``
    * - Partition supply pins
      - M6 straps across each partition, reached from M9 by stacked vias
 
@@ -111,22 +111,22 @@ The static drop limit of 3% a rail is shared between the levels, because their d
      - Figure
      - Run
    * - One partition
-     - 89.9 mW
-     - signoff_part2
+     - 91.3 mW
+     - signoff_part3
+   * - The six partitions
+     - 547.8 mW
+     - from the row above
    * - The top's own cells
-     - 14.8 mW
-     - signoff_top1
-   * - The unit, six partitions and the top
-     - about 554 mW
-     - from the two rows above
+     - given in ``runs/signoff_top2.rst``
+     - signoff_top2
    * - Partition drop, share 0.8%
-     - 1.04% on ``VDD``, 0.99% on ``VSS``
-     - signoff_part2
+     - 0.458%
+     - signoff_part3
    * - Top drop, share 2.2%
-     - 2.38% on ``VDD``, 2.22% on ``VSS``
-     - signoff_top1, its own power and IR run
+     - given in ``runs/signoff_top2.rst``
+     - signoff_top2
 
-Both levels exceed their shares. The unit takes up to 3.42% of a rail from its bumps, against the 3% budget. The partition's peak lies at an SRAM clock buffer on its west edge, and the top's in the middle of the spine at the crossbar's clock buffers.
+The partition figures were measured on part_real15, whose layout differs from part_real16 only in two cells moved by a site. The partition stays well within its share. The top's own power and IR drop, and with them the unit's total, are recorded in ``runs/signoff_top2.rst``.
 
 Clocks
 ------
@@ -142,17 +142,23 @@ You balance the chip's clock so that the unit's registers see the same ``core_cl
      - Earliest to latest
      - Source
    * - ``core_clk`` to every register and SRAM clock pin, SS
-     - 544.6 to 635.9 ps, skew 91.4 ps
-     - flat clock check on top_real12
+     - 520.3 to 610.3 ps, skew 89.9 ps
+     - flat clock check on top_real18
    * - ``core_clk`` to each partition's clock pin, SS
-     - 316.9 to 335.5 ps
-     - top_real12
+     - 272.8 to 298.8 ps
+     - top_real18
+   * - ``core_clk`` to each partition's first clock buffer, SS
+     - 291.4 to 317.9 ps
+     - flat clock check on top_real18
+   * - Partition tree, from that buffer to the registers, SS
+     - 269.6 to 272.6 ps
+     - flat clock check on top_real18
    * - ``core_clk`` in the timing view, SS, TT, FF
-     - 488 to 593 ps, 382 to 486 ps, 321 to 429 ps
-     - hand-off of top_real12
+     - 462 to 566 ps, 360 to 451 ps, 304 to 402 ps
+     - timing view of top_real18
    * - ``fabric_clk`` in the timing view, SS, TT, FF
-     - 228 to 273 ps, 174 to 215 ps, 142 to 182 ps
-     - hand-off of top_real12
+     - 223 to 265 ps, 175 to 212 ps, 148 to 185 ps
+     - timing view of top_real18
 
 The timing view's figures are its minimum and maximum clock tree paths for a rising edge with an ideal input slew, with the 5% on-chip variation of the closing constraints applied. They are what the chip's timer reads from the view. The flat figure reaches every register inside the partitions and is the one to balance against.
 
@@ -180,7 +186,7 @@ Scan and test
 
 The unit has 56 scan chains, which never cross clock domains. Chains 0 to 47 belong to the partitions, 8 to each, and are wired straight from the pins to ``u_part<p>`` as bits [8p+7:8p]. Chains 48 to 53 are the top's on ``core_clk`` and chains 54 and 55 its chains on ``fabric_clk``. Every flop is an SDFH flop, which has only a ``QN`` output. Each flop therefore inverts the data it passes on.
 
-.. list-table:: Chain lengths (traced in the netlists of part_real9 and top_real12)
+.. list-table:: Chain lengths (part_real16 for chains 0 to 47, scan check on top_real18 for all 56)
    :header-rows: 1
 
    * - Chains
@@ -215,7 +221,7 @@ The test protocol is as follows:
 #. Shift with ``scan_en`` at 1 for at least the length of the longest chain, 3,144 cycles. ``scan_en`` is also the test enable of every clock gate, and every flop shifts while it is high.
 #. Capture with ``scan_en`` at 0 for the capture cycles of your patterns, then shift again.
 
-The partition's chains pass the project's scan shift simulation. The shift simulation of the whole unit has not been run, because it does not fit the machine.
+Every chain of the unit passes the project's scan shift simulation (scan check on top_real18, with part_real16 in each partition).
 
 I/O budgets
 -----------
@@ -255,9 +261,8 @@ The unit was closed with a ``BUFx4`` driver on every input, a ``BUFx8`` on each 
 Known limits
 ------------
 
-* The unit is not signed off. ``signoff/pending`` lists every open item, among them the shift-mode hold and removal misses at the reset synchronizers, four ``fab_in_data`` inputs without a port buffer, M7 width markers at the spine's south edge and the IR drop of both levels.
+* The unit is not signed off. ``signoff/pending`` lists every open item, among them slews over the limit on 28 pins of the top, the fit of the router's layer RC to the extraction and three of the top's stage margins.
 * The kit's SRAM views are typical-only. The slack of every path that starts or ends at an SRAM carries a 10% derate at every corner and is an estimate, and so are the SRAM powers and the power figures above.
 * The timing view does not carry the reset pins' bound. The closing constraints bound the wire from each reset pin to its synchronizers with ``set_max_delay -ignore_clock_latency``, which a check arc that counts from the clock pin cannot express. Under those constraints the view reads the reset pins about 230 to 300 ps optimistic, and you must time them with the netlist and its parasitics.
 * In mode ``func`` the closing constraints make the setup paths of the scan ports false. The timing view has no setup check on ``scan_in`` but keeps the late arcs of ``scan_out``. The chip's constraints must make those false as well.
 * The kit has no layout for its SRAMs. Their cells in the GDS are empty.
-* The outline, the pin places and the bump pattern come from top_real12 and part_real9 and will change with the next floorplan.
