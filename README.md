@@ -2,32 +2,41 @@
 
 Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built on the ASAP7 PDK for a core clock of 1.45 GHz. In each sweep it replaces every gauge link U of its lattice with exp(iQ) U, where Q comes from the weighted sum of the six staples around the link and exp(iQ) is evaluated in Cayley-Hamilton form. Six identical hardened partitions (`ssu_part`, each smearing one sub-lattice of up to 4x4x4x4 sites from 11 SRAM macros) sit in two rows on either side of the top level (`ssu_top`), which holds the halo crossbar, the fabric port with its clock-crossing FIFOs, the configuration decoder and the sweep barrier.
 
-![The unit after routing (top_real12, drawn by make with flow/top/picture.tcl): six partitions in two rows, the spine between them, and the fabric, sequencer and scan pins on the south edge reaching the spine on M7 over u_part1](doc/images/ssu_top.png)
+![The unit after routing (top_real18, drawn by make with flow/top/picture.tcl): six partitions in two rows of a 671.8 x 448.2 um die, the spine between them, and the fabric, sequencer and scan pins on the south edge reaching the spine on M7 over u_part1](doc/images/ssu_top.png)
 
-The design is **not signed off**. Both levels are built by `make` from synthesis through routing, a routed ECO, fill and GDS, with no router violation and with setup and hold met at the flow's corners on the extraction. Each level has had a full `signoff run`; the verdicts and their excerpts are in `runs/signoff_part2.rst` and `runs/signoff_top1.rst`, and `signoff/pending` lists every open item with its figure and cause. The partition is 1.6 times its planned size, the top's clock trunk misses its 330 ps target by up to 27 ps, and the project's flat timing of the whole unit finds port and reset paths that the top alone does not (see Status). The table gives each target against the last measured figure and the run that made it (`runs/runs.csv`, records in `runs/`). Paths that touch the SRAMs rest on the kit's typical-only SRAM views, so their figures are estimates.
+The partition is **signed off**: its full run gives SIGNOFF PASS with 28 checks passed (`runs/signoff_part4.rst`). The top is **not signed off**: its full run passes 26 checks, among them timing in both modes at every corner and the IR drop, and fails on two V0 markers on spine cells and on the levels check, with 28 slew pins open (`runs/signoff_top2.rst`).
+
+The figures come from commit `f38d50f` (layouts part_real16 and top_real18, as `make` builds them from that commit; records in `runs/`, table in `runs/runs.csv`). Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup after routing and ECO, SS, extracted | 0 ps or more | +5.8 ps (TNS 0) | part_real9 |
-| Partition hold after routing and ECO | 0 ps or more | +7.9 ps | part_real9 |
-| Partition placed setup, SS | 70 ps stage margin | +79.2 ps | part_real8 |
-| Top setup after routing and ECO, SS | 0 ps or more | +4.8 ps (TNS 0) | top_real12 |
-| Top hold after routing and ECO | 0 ps or more | +12.9 ps | top_real12 |
-| Top placed setup, SS | 70 ps stage margin | +93.0 ps | top_real12 |
+| Partition setup, SS, extracted, sign-off | 0 ps or more | +25.2 ps | signoff_part4 |
+| Partition hold, every corner, sign-off | 0 ps or more | +8.9 ps (FF) | signoff_part4 |
+| Top setup, SS, extracted, sign-off | 0 ps or more | +7.2 ps | signoff_top2 |
+| Top hold, every corner, sign-off | 0 ps or more | +13.6 ps | signoff_top2 |
+| Shift mode, both levels | met | met at both levels, the reset pins timed against their own clock | signoff_part4, signoff_top2 |
 | Throughput (cycles a link x multipliers) | at most 480 | 216.2 x 2 = 432 | bench `test=workload` |
-| MULTIPLIERS | 2 to 4, nearest 50,000 cells | 2 (72,172 engine cells at 2, 105,820 at 4) | engine synthesis |
-| Partition cells | about 50,000 (ceiling 100,000) | 78,525 after synthesis, 96,677 after routing | part_real9 |
-| Top cells | about 27,000 (ceiling 54,000) | 27,796 after synthesis, 57,318 after routing | top_real12 |
-| Partition outline | about 175 x 155 um | 264.0 x 156.1 um | part_real9 |
-| Die | about 3:2 | 818.1 x 376.9 um (2.17:1) | top_real12 |
-| Channels between partitions | at most 12 um | 10.8 um | top_real12 |
-| SLVT share | at most 32% | 12.8% partition, 30.3% top | part_real9, top_real12 |
-| Partition clock insertion | at most 300 ps | 246.7 to 282.4 ps, skew 35.7 ps | part_real9 |
-| Top trunk to partition pins | at most 330 ps | 316.9 to 335.5 ps at the pins (flow), 338.8 to 357.0 ps to each partition's first buffer (flat check) | top_real12 |
-| Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 544.6 to 635.9 ps, skew 91.4 ps (flat check, SS) | top_real12 |
-| Router DRC | none | 0 at both levels | part_real9, top_real12 |
-| Testbench | every run passes | 10 of 10 (about 150 s) | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | partition 26 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | signoff_part2, signoff_top1 |
+| MULTIPLIERS | 2 to 4, nearest 50,000 cells | 2 | engine synthesis |
+| Partition cells | ceiling 100,000 | 77,574 after synthesis, 99,807 after routing | part_real16 |
+| Top cells | ceiling 54,000 | 28,278 after synthesis, 53,428 after routing | top_real18 |
+| Partition outline (goal at most 42,000 um2) | 3:2 die at 62% | 215.1 x 191.7 um, 41,242 um2 | part_real16 |
+| Die (goal at most 315,000 um2) | aspect 1.4 to 1.6 | 671.8 x 448.2 um (1.499), 301,083 um2 | top_real18 |
+| Partition utilization | 62% | 64.0% (floorplan check, within 4 points) | part_real16 |
+| Channels between partitions | at most 12 um | 10.8 um | top_real18 |
+| SLVT share | at most 32% | 23.2% partition, 26.4% top | part_real16, top_real18 |
+| Partition clock tree | at most 300 ps | 235.2 to 275.9 ps, skew 40.7 ps | part_real16 |
+| Top trunk to the partitions | at most 330 ps | 272.8 to 298.8 ps at the pins, 291.4 to 317.9 ps to each partition's first buffer (flat) | top_real18 |
+| Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 520.3 to 610.3 ps, skew 89.9 ps (39.7 ps to spare) | flat clock check |
+| Static IR drop, partition | at most 0.8% (aim 0.64%) | 0.458% | signoff_part4 |
+| Static IR drop, top | at most 2.2% (aim 1.76%) | 0.90% | signoff_top2 |
+| Layer RC, total capacitance | within 5% | -1.46% partition, -2.87% top | RC check on part_real16, top_real18 |
+| Layer RC, worst 100 paths | within 15 ps | 31.7 ps partition, 103.1 ps top (missed) | same |
+| Stage margins (70, 70, 35, 0 ps) | met | partition all met (+105.1, +71.4, +47.6, +15.6); top placement +51.4, tree -38.6, routing -16.2 (missed), ECO +5.4 | stage margin check |
+| Flat timing of the unit | met in both modes | func +5.4 ps setup, +10.1 ps hold at FF; shift met | flat timing check |
+| Scan shift of the unit | every chain | 56 chains, 163,599 flops, in 38.2 min at 5.5 GB | scan check |
+| Router DRC | none | 0 at both levels | part_real16, top_real18 |
+| Testbench | every run passes | 12 of 12 | signoff_part4 |
+| Mutants | at least 85% of each draw | 27 of 30 and 20 of 20 partition; 29 of 30 and 17 of 20 top | signoff_part4, signoff_top2 |
 
 ## What is here
 
@@ -41,7 +50,7 @@ The design is **not signed off**. Both levels are built by `make` from synthesis
 | `flow/` | technology set-up, settings and the staged layout flow (Tcl) of both levels, the project's checks, CI targets |
 | `scripts/` | floorplan, bump, design-description, picture and check scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the specification (`plan.rst`, `interface.rst`), unit documents, the design-review table, the protocol model results and the checks |
+| `doc/` | the specification (`plan.rst`, `interface.rst`), unit documents, the flow and integration guides, the design-review table, the protocol model results, the checks and the layout pictures (`doc/images/ssu_part.png` is the placed partition with its SRAM columns, drawn by `make part-place`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool layer: make include, synthesis script, router hooks, equivalence job, versions and which tool runs each step (`tools/README.rst`) |
 
@@ -54,21 +63,23 @@ Make `build/` a link to a folder with room (the layouts take about 2 GB), then:
 | Command | Result |
 |---|---|
 | `make part-final` | the partition from synthesis to GDS, LEF and one Liberty view a corner |
-| `make top-route` | the top from synthesis to routing, with the partition views |
+| `make top-final` | the top from synthesis to GDS, with the partition views, and its picture |
+| `make signoff` | both levels rebuilt, judged by `signoff` in order, and the project's checks (about six hours) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, each read back |
 | `make checks` | the project's own checks (scan shift, reset simulation, flat timing, clock tree, floorplan, RC correlation, stage margins) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make ci` | the test command: models and cases, lock, design, testbench and mutants at both levels, and the flow at full size with its gates |
 
-A stage is redone only when the content of its inputs changes. Each level's layout runs synthesis, floorplan, placement, clock tree, routing, a routed ECO (two rounds at the top) and finishing; each stage saves its database in `build/`. `signoff run signoff/ssu_part.toml` and then `signoff run signoff/ssu_top.toml` judge the two levels; give `--only` runs their own `--out`. The full runs on the present layouts are recorded in `runs/signoff_part2.rst` and `runs/signoff_top1.rst`.
+A stage is redone only when the content of its inputs changes. Each level's layout runs synthesis, floorplan, placement, clock tree, routing, two routed ECO rounds (three at the top, one of them in shift mode) and finishing; each stage saves its database in `build/`. `make signoff` rebuilds both levels, runs `signoff run signoff/ssu_part.toml` and then `signoff run signoff/ssu_top.toml`, whose levels check reads the partition's verdict, and then the project's checks; give `--only` runs their own `--out`. `make handoff` gathers the hand-off views (see `doc/integration.rst` and `doc/flow.rst`). The full runs on the present layouts are recorded in `runs/signoff_part4.rst` and `runs/signoff_top2.rst`.
 
 ## Status
 
-**RTL freeze** is declared at commit `90e80b2` ("Register what the crossbar sends across the spine"): the runs of this pass called for the last RTL changes (bounded array reads in the engine; the crossbar's far outputs, input registers and the decoder's packet register at the top), and coverage reaches its 90% of lines and branches at both levels in the full sign-off runs. Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** was declared at commit `90e80b2`. Two later RTL changes each have a reason from a report: the reset bypass selects became kept kit cells (`test_mux`), because flat timing found a merged OA222 that case analysis could not cut, and the x sources of the equivalence reference were removed, so that the partition is proved with the reference's x held strict.
 
-Sign-off (see `signoff/pending` for every open item and its figure):
+* Partition: SIGNOFF PASS (signoff_part4). The 3:2 outline, the M5 straps at 2.7 um over the SRAM columns (IR 0.458%), the fitted RC and the kept bypass cells are in; two cells under router vias that broke V0.M1.AUX.3 are moved a site in the second ECO round.
+* Top: SIGNOFF FAIL, 26 passed (signoff_top2). Closed since signoff_top1: shift-mode hold and removal (a shift-mode ECO round and reset pins timed against their own clock), port buffers, the M7 pads over the partitions, the spine's IR drop (0.90% against 2.2%). Open: two V0 markers on spine cells (the partition's cell move is not applied at the top), the levels check (the top's run ended before a run after the partition's pass), and 28 slews on long spine wires that the router reads 20 to 35% lower than sign-off.
+* Project checks on part_real16 and top_real18: flat timing of the unit, the unit's scan shift through all 56 chains, clock insertion and skew, floorplan and utilization, and the partition's stage margins pass; the layer RC path correlation at both levels and three of the top's stage margins miss.
 
-* The partition's full run ends OPEN (27 checks pass, the IR drop is pending). Among the passes are setup and hold in both modes at every corner, gate-level simulation, power, DRC, LVS, equivalence with the RTL and mutants. Its static IR drop is 1.04% against its 0.8% share, near a bank's SRAM clock buffer; the grid over the SRAM columns needs more straps.
-* The top passes 23 checks in its full run (`runs/signoff_top1.rst`), among them functional setup and hold at every corner, gate-level simulation, power, LVS, equivalence, coverage and mutants. It fails: shift-mode hold and removal from the reset pins into the reset synchronizers (the flow times the functional mode only); four `fab_in_data` inputs without a port buffer; DRC, 1,440 M7 width markers at the spine's south edge and one V0 marker; IR drop 2.38% against 2.2% in the spine; levels (the partition run is not clean); and crossings and IR as first configured (the crossing entries were added after the run started and pass 8 of 8 in a run of their own, and the bump feed points were regenerated).
-* The project's flat timing of the whole unit agrees with the top alone on core_clk setup (+4.8 ps) and finds reset and port paths that the top alone does not; the unit's scan shift is not simulated (memory), and the layer RC correlation and the partition's synthesis margin miss their targets.
+Open items, each with its figure and cause in `signoff/pending`: the top's slews, its two V0 markers and its levels check, the layer RC path correlation (31.7 and 103.1 ps against 15), and the top's placement, clock tree and routing stage margins.
 
-The engine takes 826 cycles a site at two multipliers (414 at four), and synthesis of its operand sources and microprogram is what makes the partition 1.6 times its plan; a matrix-level sequencer with a smaller operand store is the known way down and is not built. The mutant checks pass at both levels; the survivors at the top (stuck bits in the halo request tracker, the busy reset of the top's partition control, a microprogram staging enable, a queue pop and the CORDIC run flag) still want sharper tests.
+The release run of `make signoff` from a fresh clone into an empty build folder has not been made: it takes about six hours on this machine (both levels to GDS, then the two sign-off runs in order and the project's checks), and no release tag is set. The hand-off views build with `make handoff` and are read back there; on the top the port comparison of its Liberty fails on `core_rst_n` and `fabric_rst_n`, whose delay bound without clock latency a Liberty arc cannot hold, and `doc/integration.rst` tells the integrator to time those pins on the netlist.
