@@ -43,3 +43,23 @@ were not moved in this pass. The levels check failed because the
 partition's passing run ended during this one. The 28 slew pins stay open
 with their cause in ``signoff/pending``. A second draw of the deck's windows
 (``--seed 1``) on top_real18 was started and had not finished.
+
+Mutant survivors
+----------------
+
+Four mutants survive at the top. Three were argued to have no effect at
+the ports, and none of them was proved so:
+
+* 19, the busy register's reset in ``partition_control``: ``busy`` only
+  feeds the barrier's start condition, and a partition is never busy while
+  all six are loaded, because loads are taken only in the reload phase.
+* 90, a microprogram staging enable: at two multipliers no ROM word names
+  region 16, beat 0 without ``stage_valid``, and ``rom_q`` holds only ROM
+  words or 0.
+* 109, the CORDIC run flag: ``x`` is read only in the done cycle, before
+  the first idle update, and the next start loads it again.
+
+The fourth, 98 (the pair queue's tail kept on a pop), is a real miss: it
+needs partition 1's response register to wait four cycles or more while a
+second response is queued, which the fabric side of the bench cannot
+steer (the longest wait in any run was 3 cycles).
