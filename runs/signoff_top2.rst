@@ -42,7 +42,8 @@ second ECO round moves such cells only at the partition; the top's cells
 were not moved in this pass. The levels check failed because the
 partition's passing run ended during this one. The 28 slew pins stay open
 with their cause in ``signoff/pending``. A second draw of the deck's windows
-(``--seed 1``) on top_real18 was started and had not finished.
+(``signoff run ... --only drc --seed 1``, 612 other windows of 3,060) found
+the same two V0 markers and nothing else; a third draw was not run.
 
 Mutant survivors
 ----------------
