@@ -1,0 +1,11 @@
+# Cells moved in the second ECO round
+
+# The sign-off deck found V0.M1.AUX.3 at (435.27, 236.38) and (355.78,
+# 210.46) um in top_real18 (two draws), each inside an OAI22 cell of the
+# crossbar whose M1 pin a router via reaches 3 nm off, as in the partition.
+# Each cell moves by the number of sites given, into the filler site at its
+# right.
+set eco_moves {
+  _32315_ 1
+  _31301_ 1
+}
