@@ -97,7 +97,7 @@ $(TOP)/route.odb: $(TOP)/stamps/route.sum $(TOP)/cts.odb
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/route.tcl > route.log 2>&1 || (rm -f $@; tail -20 route.log; exit 1)
 
 # Routed ECO: repair on the extraction, route again what changed
-$(TOP)/stamps/eco.sum: flow/common/eco.tcl flow/top/eco_moves.tcl flow/top/port_buffers.tcl $(TOP_TCL) FORCE
+$(TOP)/stamps/eco.sum: flow/common/eco.tcl flow/top/eco_moves.tcl flow/top/eco_slew.tcl flow/top/port_buffers.tcl $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/eco.odb: $(TOP)/stamps/eco.sum $(TOP)/route.odb

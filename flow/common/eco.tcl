@@ -205,20 +205,8 @@ if {$repair} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin {*}$repair_args
   }
   # The top's second round repairs slews again, with the test inputs free
-  # Sign-off checks slews in every mode, also on the scan enable's tree,
-  # which the functional SDC holds at 0 and so hides from the timer: in
-  # top_real18, 21 of its 28 slew misses were clock gates' SE pins and the
-  # buffers before them, and the rest were nets that the first round's repair
-  # priced on global routes, 20 to 35% under their extraction. This round
-  # reads the extraction, so a margin of 30% touches only the 196 input pins
-  # over 224 ps there (top_real18, eco_shift) and leaves room for the new
-  # wires' own estimate.
   if {$level eq "top" && $stage eq "eco2"} {
-    set late_slew_margin 30
-    set test_inputs [get_ports {scan_en scan_mode}]
-    unset_case_analysis $test_inputs
-    repair_design -slew_margin $late_slew_margin -cap_margin $late_slew_margin {*}$repair_args
-    set_case_analysis 0 $test_inputs
+    source $flow_dir/top/eco_slew.tcl
   }
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
