@@ -61,3 +61,4 @@ top_real18,ssu_top,final,5.4,0.0,13.7,0,0,9007.1,53428
 part_real16,ssu_part,final,15.4,0.0,10.1,0,0,17454.3,99807
 top_trial16,ssu_top,route,-124.4,-229.3,-7.5,0,34,8532.2,47401
 top_trial17,ssu_top,route,-23.4,-191.2,-13.5,0,0,8580.2,47026
+top_real19,ssu_top,final,5.2,0.0,13.7,0,0,9007.8,53440
