@@ -142,7 +142,11 @@ Routed ECO
 
 The ECO times the layout on the route stage's extraction, repairs setup and then hold to its margins and repairs slews and loads, then routes again only the nets whose pins changed or moved and the nets around each router violation (``eco_route_reach``, 1 um), in up to ``eco_route_rounds`` (3) rounds of detailed routing. With nothing to repair it saves the routed layout unchanged.
 
-Both levels run a second round (``eco2``) on the first round's extraction, which repairs timing alone and routes only the nets it changed. At the top a round in mode ``shift`` (``eco_shift``) stands between the two. With ``scan_mode`` at 1 the reset pins reach the synchronizers' clears and the registers behind the bypass selects directly, and the functional constraints drop their hold. The round grows a chain of ``top_reset_delay_cell`` buffers on each reset pin's own net, behind its port buffer, until every path from the pin holds in shift mode with ``top_reset_hold_extra`` over the ECO's hold margin, and then repairs hold as the other rounds do. A chain at the registers' data pins would delay their functional paths as well. At the top every round also puts a buffer back on each input that repair left without one, and the first round repairs slews and loads to 40% under their limits, because sign-off reads up to half as much slew again at the far end of the inputs' long wires.
+Both levels run a second round (``eco2``) on the first round's extraction, which repairs timing alone and routes only the nets it changed. At the top a round in mode ``shift`` (``eco_shift``) stands between the two. With ``scan_mode`` at 1 the reset pins reach the synchronizers' clears and the registers behind the bypass selects directly, and the functional constraints drop their hold. The round grows a chain of ``top_reset_delay_cell`` buffers on each reset pin's own net, behind its port buffer, until every path from the pin holds in shift mode with ``top_reset_hold_extra`` over the ECO's hold margin, and then repairs hold as the other rounds do. A chain at the registers' data pins would delay their functional paths as well. At the top every round also puts a buffer back on each input that repair left without one. The first round repairs slews and loads to ``eco_slew_margin`` (10%) under their limits on estimated wires.
+
+The second round of the top also repairs slews on the extraction (``flow/top/eco_slew.tcl``). Sign-off checks slews in every mode, and so on the ``scan_en`` tree, which the functional constraints hold at 0 and hide from the timer; the round lifts that case, picks the nets with a load pin over 90% of the limit, holds every other net for the repair, which aims 25% under the limit, and sets the case again. Input nets among them route again without the spaced rule, which can turn a wire away from the tracks beside a stack column's M7 pads. A repair of every net at once buffered 681 nets and cost 91 ps of setup once routed (``runs/top_real19.rst``).
+
+The second round of each level finally moves, by a site, the cells listed in ``flow/part/eco_moves.tcl`` or ``flow/top/eco_moves.tcl``: cells whose M1 pin the router reaches with a via 3 nm off the pin, which the sign-off deck marks as V0.M1.AUX.3. The lists name instances of the present netlists and must be found again, at the marker points of a sign-off DRC run, after any change upstream of the round.
 
 Finishing
 ---------
