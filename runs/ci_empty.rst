@@ -3,7 +3,7 @@ CI from an empty build folder
 
 The test command (``.ci/run``, which runs ``make ci``) ran in a fresh clone
 of commit ``3e545d5`` with its ``build`` link on an empty folder, an empty
-HOME and a minimal environment, on 2026-12-23 from 17:20 to 18:38 UTC. It
+HOME and a minimal environment, on 2026-12-23 from 17:40 to 18:57 UTC. It
 shared the machine's 15 cores with the top's full sign-off run
 (signoff_top3, 3 jobs), a DRC draw of the top (3 jobs) and the unit's scan
 simulation, so its time is an upper figure for this machine.
