@@ -36,7 +36,7 @@ slew, SS                 28 pins over, worst 393.2 ps        0 over, worst 301.2
 drc                      2 V0.M1.AUX.3 markers               none in the run's draw
 levels                   no run had judged the GDS           passes on signoff_part4
 power                    15.03 mW (partitions not counted)   562.9 mW (6 x 91.31 mW partitions)
-ir, VDD and VSS          0.90%, 0.84% (partitions at 0)      6.53%, 6.37%
+ir, worst of VDD, VSS    0.90% (partitions at 0)             6.53% VDD, 6.37% VSS
 =======================  ==================================  ==================================
 
 The slews and the V0 markers were mended by the top's second ECO round
