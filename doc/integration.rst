@@ -8,7 +8,7 @@ The ports and their protocols are specified in :doc:`interface`. This page gives
 Outline
 -------
 
-.. list-table:: Outline (top_real18 and part_real16)
+.. list-table:: Outline (top_real19 and part_real16)
    :header-rows: 1
 
    * - Item
@@ -16,31 +16,31 @@ Outline
      - Run
    * - Die of ``ssu_top``, origin at its southwest corner
      - 671.76 x 448.2 um
-     - top_real18
+     - top_real19
    * - Partition ``ssu_part``
      - 215.136 x 191.7 um
      - part_real16
    * - South row, ``u_part0`` to ``u_part2``, orientation N
      - origins (2.16, 2.16), (228.096, 2.16) and (454.032, 2.16) um
-     - top_real18
+     - top_real19
    * - North row, ``u_part3`` to ``u_part5``, orientation FS
      - origins at the same x, y = 254.34 um
-     - top_real18
+     - top_real19
    * - Channels between partitions, die edge
      - 10.8 um, 2.16 um (2.592 um on the east)
-     - top_real18
+     - top_real19
    * - Spine between the rows
      - 60.48 um, y = 193.86 to 254.34 um
-     - top_real18
+     - top_real19
 
 The unit routes M1 to M7 and uses M8 and M9 for power only. The abstract blocks every layer from M1 to M9 over the whole die, apart from the pins. The chip must route nothing over the unit, and its own power grid connects only to the unit's M9 straps.
 
 Pin map
 -------
 
-Every signal pin lies on the south edge on M7, at a pitch of 0.128 um, with a pin shape 0.032 um wide. The data, sequencer and scan pins stand over ``u_part1``, and M7 carries them north over the partition into the spine. The table gives the x range of each group in top_real18.
+Every signal pin lies on the south edge on M7, at a pitch of 0.128 um, with a pin shape 0.032 um wide. The data, sequencer and scan pins stand over ``u_part1``, and M7 carries them north over the partition into the spine. The table gives the x range of each group in top_real19.
 
-.. list-table:: South-edge pins (top_real18)
+.. list-table:: South-edge pins (top_real19)
    :header-rows: 1
 
    * - Pins
@@ -85,7 +85,7 @@ Supplies and bumps
 
 ``VDD`` and ``VSS`` are the only supplies. In the abstract each one is a pin made of the unit's M9 straps, which run the full height of the die. The bumps sit on a checkerboard centred on the die, and each bump pad covers two straps of its own net.
 
-.. list-table:: Supply pins and bumps (top_real18)
+.. list-table:: Supply pins and bumps (top_real19)
    :header-rows: 1
 
    * - Item
@@ -112,21 +112,24 @@ The static drop limit of 3% a rail is shared between the levels, because their d
      - Run
    * - One partition
      - 91.3 mW
-     - signoff_part3
+     - signoff_part4
    * - The six partitions
-     - 547.8 mW
+     - 547.9 mW
      - from the row above
    * - The top's own cells
-     - given in ``runs/signoff_top2.rst``
-     - signoff_top2
+     - 15.0 mW
+     - signoff_top3
+   * - The unit
+     - 562.9 mW
+     - signoff_top3
    * - Partition drop, share 0.8%
      - 0.458%
-     - signoff_part3
+     - signoff_part4
    * - Top drop, share 2.2%
-     - given in ``runs/signoff_top2.rst``
-     - signoff_top2
+     - 6.53% VDD, 6.37% VSS (open); 0.90% with the partitions' power left out
+     - signoff_top3; signoff_top2
 
-The partition figures were measured on part_real15, whose layout differs from part_real16 only in two cells moved by a site. The partition stays well within its share. The top's own power and IR drop, and with them the unit's total, are recorded in ``runs/signoff_top2.rst``.
+The partition stays well within its share. At the top, the sign-off analysis loads each partition's 130 mA at one node at the partition's centre, and the drop it reads there is 3.5 to 6.5%; the spine's own cells stay within 0.95%. The partition draws that current over its 35 M6 straps a net, which the top feeds from M9 through stacked vias at every crossing. No figure of the drop with the partitions' current spread over their straps has been obtained (``runs/signoff_top3.rst``), so the top's share is not shown to be met, and the item stays open in ``signoff/pending``.
 
 Clocks
 ------
@@ -142,17 +145,17 @@ You balance the chip's clock so that the unit's registers see the same ``core_cl
      - Earliest to latest
      - Source
    * - ``core_clk`` to every register and SRAM clock pin, SS
-     - 520.3 to 610.3 ps, skew 89.9 ps
-     - flat clock check on top_real18
+     - 520.3 to 610.2 ps, skew 89.8 ps
+     - flat clock check on top_real19
    * - ``core_clk`` to each partition's clock pin, SS
      - 272.8 to 298.8 ps
-     - top_real18
+     - top_real19
    * - ``core_clk`` to each partition's first clock buffer, SS
      - 291.4 to 317.9 ps
-     - flat clock check on top_real18
+     - flat clock check on top_real19
    * - Partition tree, from that buffer to the registers, SS
      - 269.6 to 272.6 ps
-     - flat clock check on top_real18
+     - flat clock check on top_real19
    * - ``core_clk`` in the timing view, SS, TT, FF
      - 462 to 566 ps, 360 to 451 ps, 304 to 402 ps
      - timing view of top_real18
@@ -186,7 +189,7 @@ Scan and test
 
 The unit has 56 scan chains, which never cross clock domains. Chains 0 to 47 belong to the partitions, 8 to each, and are wired straight from the pins to ``u_part<p>`` as bits [8p+7:8p]. Chains 48 to 53 are the top's on ``core_clk`` and chains 54 and 55 its chains on ``fabric_clk``. Every flop is an SDFH flop, which has only a ``QN`` output. Each flop therefore inverts the data it passes on.
 
-.. list-table:: Chain lengths (part_real16 for chains 0 to 47, scan check on top_real18 for all 56)
+.. list-table:: Chain lengths (part_real16 for chains 0 to 47, scan check on top_real19 for all 56)
    :header-rows: 1
 
    * - Chains
@@ -221,7 +224,7 @@ The test protocol is as follows:
 #. Shift with ``scan_en`` at 1 for at least the length of the longest chain, 3,144 cycles. ``scan_en`` is also the test enable of every clock gate, and every flop shifts while it is high.
 #. Capture with ``scan_en`` at 0 for the capture cycles of your patterns, then shift again.
 
-Every chain of the unit passes the project's scan shift simulation (scan check on top_real18, with part_real16 in each partition).
+Every chain of the unit passes the project's scan shift simulation (scan check on top_real19, with part_real16 in each partition).
 
 I/O budgets
 -----------
