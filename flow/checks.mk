@@ -39,6 +39,12 @@ checks-top: check-scan-top check-clock-top check-timing-top check-rc-top check-f
 
 check-%: THREADS = $(CHECK_THREADS)
 
+# The checks read the final layouts, so under make -j they wait for them
+check-scan-part check-clock-part check-timing-part-func check-timing-part-shift check-rc-part \
+  check-floorplan-part check-margins-part: part-final
+check-scan-top check-clock-top check-timing-top-func check-timing-top-shift check-rc-top \
+  check-floorplan-top check-margins-top: top-final
+
 # Simulator command
 # The scripts add the file list and the top to SIM_RUN from tools/tools.mk.
 SIM_CHECK = $(if $(SIM_RUN),$(SIM_RUN),$(error SIM_RUN is not set in tools/tools.mk))

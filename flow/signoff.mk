@@ -4,7 +4,9 @@
 
 # Rebuild both levels, judge them and run the project's checks
 # The top's levels check reads the partition's verdict, so the partition's
-# run comes first. Each run keeps the command's default folder.
+# run comes first. Each run keeps the command's default folder. Under
+# make -j the top's layout and the partition's checks run beside the
+# partition's sign-off, and the checks wait for the layouts they read.
 signoff: signoff-part signoff-top checks
 
 signoff-part: part-final
