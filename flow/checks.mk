@@ -31,11 +31,11 @@ FLAT_ENV = FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS) PART_NETLIST=$(PART_FINAL_NETLI
 .PHONY: checks checks-part checks-top check-xprop check-scan-part check-scan-top check-clock-part check-clock-top \
   check-timing-part check-timing-top check-timing-part-func check-timing-part-shift check-timing-top-func \
   check-timing-top-shift check-rc-part check-rc-top rc-fit-part rc-fit-top \
-  check-floorplan-part check-floorplan-top check-margins check-margins-part check-margins-top
+  check-floorplan-part check-floorplan-top check-margins check-margins-part check-margins-top check-ir-top
 
 checks: checks-part checks-top check-xprop
 checks-part: check-scan-part check-clock-part check-timing-part check-rc-part check-floorplan-part check-margins-part
-checks-top: check-scan-top check-clock-top check-timing-top check-rc-top check-floorplan-top check-margins-top
+checks-top: check-scan-top check-clock-top check-timing-top check-rc-top check-floorplan-top check-margins-top check-ir-top
 
 check-%: THREADS = $(CHECK_THREADS)
 
@@ -43,7 +43,7 @@ check-%: THREADS = $(CHECK_THREADS)
 check-scan-part check-clock-part check-timing-part-func check-timing-part-shift check-rc-part \
   check-floorplan-part check-margins-part: part-final
 check-scan-top check-clock-top check-timing-top-func check-timing-top-shift check-rc-top \
-  check-floorplan-top check-margins-top: top-final
+  check-floorplan-top check-margins-top check-ir-top: top-final
 
 # Simulator command
 # The scripts add the file list and the top to SIM_RUN from tools/tools.mk.
@@ -110,6 +110,21 @@ rc-fit-part:
 rc-fit-top:
 	python3 scripts/checks/fit_layer_rc.py --def $(TOP)/eco2.def --spef $(CHECKS)/rc/top.spef \
 	  --present $(TECH_DIR)/layer_rc.tcl --level top --out flow/rc/top.tcl
+
+# Static drop of the whole unit
+# The sign-off analysis loads each partition's power at one node, so this
+# check spreads it over the partition's own grid, cell by cell, with the
+# power that each level's sign-off run wrote for every instance.
+IR_PART_RUN ?= $(BUILD)/signoff/ssu_part
+IR_TOP_RUN ?= $(BUILD)/signoff/ssu_top
+IR_NAME_COLUMN ?= instance
+IR_POWER_COLUMN ?= total_power
+
+check-ir-top:
+	python3 scripts/checks/ir_spread.py --top-def $(TOP)/final.def --part-def $(PART)/final.def \
+	  --top-power $(IR_TOP_RUN)/power/instances.tsv --part-power $(IR_PART_RUN)/power/instances.tsv \
+	  --name-column $(IR_NAME_COLUMN) --power-column $(IR_POWER_COLUMN) --sources $(TOP_POWER) \
+	  --out $(CHECKS)/ir
 
 # Utilization, SLVT share, channels, pins and macros
 check-floorplan-part:

@@ -10,7 +10,7 @@ ci: ci-model ci-function ci-flow
 
 # Models, generated cases and design descriptions
 ci-model:
-	python3 -m pytest -q model
+	python3 -m pytest -q model tests/checks
 	python3 model/vectors.py --check
 	python3 scripts/make_designs.py --check
 

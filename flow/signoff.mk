@@ -14,3 +14,8 @@ signoff-part: part-final
 
 signoff-top: top-final signoff-part
 	signoff run signoff/ssu_top.toml -j $(SIGNOFF_JOBS)
+
+# The drop check reads the power of both sign-off runs
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+check-ir-top: signoff-top
+endif
