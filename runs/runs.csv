@@ -62,3 +62,9 @@ part_real16,ssu_part,final,15.4,0.0,10.1,0,0,17454.3,99807
 top_trial16,ssu_top,route,-124.4,-229.3,-7.5,0,34,8532.2,47401
 top_trial17,ssu_top,route,-23.4,-191.2,-13.5,0,0,8580.2,47026
 top_real19,ssu_top,final,5.2,0.0,13.7,0,0,9007.8,53440
+top_trial20a,ssu_top,route,-20.3,-359.9,-31.9,,0,8384.6,46718
+top_trial20b,ssu_top,cts,-23.3,-40.0,13.1,,,8204.4,45987
+top_trial20c,ssu_top,route,-20.3,-359.9,-31.9,,0,8384.6,46718
+top_trial20d,ssu_top,cts,0.0,0.0,15.0,,,8207.8,46718
+top_trial20e,ssu_top,route,-17.3,-18.1,-10.6,,0,8458.3,46232
+top_trial20f,ssu_top,cts,-14.8,-14.8,15.0,,,8408.3,47212

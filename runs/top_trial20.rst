@@ -1,0 +1,107 @@
+Top stage margins: top_trial20a to top_trial20f
+===============================================
+
+The top misses three of its stage margins on top_real19: placement +51.4 ps
+against 70, clock tree -38.6 ps against 35 and routing -16.2 ps against 0.
+These trials aimed at the clock tree and routing misses. Each restarted from
+top_real19's placed database (or from a placement of its own, where the
+netlist changed), on the partition views of part_real16, and was judged at
+the clock tree stage and, where that stage looked right, after detailed
+routing with extraction. None of them was adopted, and nothing of them is in
+the flow.
+
+Causes
+------
+
+The clock tree miss is one path, from ``fab_out_ready`` to the enable of the
+fabric port's output clock gate ``u_fabric_port.u_out_gate.u_icg``:
+
+.. code-block:: text
+
+                      279.7  279.7   clock network delay (propagated)
+                      450.0  729.7 v input external delay
+     1   44.9   82.3   32.5  762.2 v fab_out_ready (in)
+     1   10.9   34.9  163.0  925.2 v rebuffer14395/Y (BUFx6f_ASAP7_75t_SL)
+     ...
+                            1072.0   data arrival time
+                      100.7 1100.7   clock network delay (propagated)
+                            1080.7 ^ u_fabric_port.u_out_gate.u_icg/CLK (ICGx2_ASAP7_75t_L)
+                             -38.6   slack (VIOLATED)
+
+The gate clocks all 256 bits of ``out_data_q``. The tree builder balances
+those registers with the rest of ``fabric_clk`` (258 to 266 ps) and puts
+160 ps of tree below the gate, so the gate's own clock pin sits at 100.7 ps,
+while the input's budget counts from the registers' mean. The input then
+crosses u_part1 on a 200 um wire, which the placement estimate prices at
+about 130 ps.
+
+The routing miss is on the crossbar's arbitration paths. Their launch
+register is clocked 77 ps after their capture register: the core clock's
+registers spread from 479.7 to 558.9 ps once routed, against 516.5 to 540.0
+ps at the clock tree stage. Timing the clock pins of both stages side by side
+shows the cause. The ungated branches arrive 20 to 36 ps sooner once routed
+than the estimate said, and the branches behind clock gates arrive up to
+28 ps later, so gated launch registers end up late against ungated capture
+registers.
+
+Trials
+------
+
+The flow runs the top on six threads. The trials ran on three or four, and a
+baseline on three threads (top_trial20a) was run first, because the thread count
+alone moves these figures: the same placed database gives -23.3 ps at the
+clock tree stage on three or four threads against -38.6 ps on six.
+
+============ ======================================================== ========= ========== ======== ==========
+Trial        Change                                                   Placement Clock tree Routed   Routed TNS
+============ ======================================================== ========= ========== ======== ==========
+top_trial20a none (baseline, 3 threads from top_real19's placement)   +51.4     -23.3      -20.3    -359.9
+top_trial20b the tree builder may copy integrated clock gates         +51.4     -23.3      not run  not run
+top_trial20c no non-default rule on any clock net                     +51.4     -23.3      -20.3    -359.9
+top_trial20d the output register gated in 8 slices of 32 bits (RTL)   +53.9     0.0        not run  not run
+top_trial20e top_trial20d and 40 ps of useful skew in the tree        +53.9     -9.7       -17.3    -18.1
+top_trial20f top_trial20e and each FIFO entry gated in 8 slices (RTL) +5.8      -14.8      not kept not kept
+============ ======================================================== ========= ========== ======== ==========
+
+Figures are setup WNS and TNS in ps at SS, as each stage's record gives them.
+
+- top_trial20b changed nothing: no gate was copied (the output gate is a kit
+  cell instantiated in the RTL), and its DEF equals top_trial20a's.
+- top_trial20c changed nothing either. Its DEFs equal top_trial20a's at the
+  clock tree and once routed, so the routed spread does not come from the
+  rule on the tree's upper levels.
+- top_trial20d moves each slice's gate next to its 32 registers. The gate's clock pin
+  comes at 195.1 ps instead of 107.6 ps and the path to it has +64.4 ps. The
+  stage is then limited by two sequencer port paths across u_part1
+  (``u_sequencer.seq_error`` to its output at 0.0 ps, ``seq_start`` to
+  ``u_sequencer.start_request`` at +3.4 ps), whose 200 um wires the
+  placement estimate prices at about 150 ps each.
+- top_trial20e lets the tree spend up to 40 ps of skew where a path gains by it. At
+  the clock tree stage every path but ``seq_start`` (-9.7 ps; its register
+  is clocked 79 ps before the budget's reference) has +36.8 ps or more. Once
+  routed, the crossbar's arbitration paths have +3.8 ps or more and the TNS
+  falls from -359.9 to -18.1 ps. The worst routed path is now the write
+  side of the fabric output FIFO into an entry's clock gate
+  (``u_out_fifo.g_entry[6].u_gate.u_icg``, -17.3 ps), the same early-gate
+  shape as the clock tree miss, since each entry gates 256 bits.
+- top_trial20f slices those entry gates too. The 112 extra gates and their enable
+  trees disturbed placement (+5.8 ps on the crossbar-to-decoder paths), so it
+  is worse at every stage.
+
+Result
+------
+
+No trial meets the three margins. top_trial20e, the output gate in slices with useful
+skew in the tree, removes the clock tree miss's cause and nearly all of the
+routed TNS, and leaves two misses of the same two kinds: input ports whose
+long wires over u_part1 the placement estimate overprices, and a wide clock
+gate whose clock pin sits far up its tree. Adopting top_trial20d's RTL change needs a
+new top sign-off run (bench, coverage, mutants and equivalence on the new
+RTL), so it waits for the next layout of the top.
+
+Not run: the placement miss (crossbar source registers through the
+decoder's ``in_ready`` into all 256 ``u_decoder.packet`` bits, across the
+spine) had no trial. Its cause is the one-cycle path from every crossbar
+source into the decoder's load enable, which only an RTL change can cut
+(a holding register between the decoder and the crossbar, at one more cycle
+of latency).
