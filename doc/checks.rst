@@ -89,6 +89,10 @@ Limits
      - ``check-margins``
      - setup WNS at least 70 ps after synthesis and placement, 35 ps after
        the clock tree, 0 ps after routing
+   * - Static drop of the unit
+     - ``check-ir-top``
+     - at most 2.2% of the supply from the bumps to the top's grid and the
+       partitions' M6 landings, and 3% to any node of the unit, on each net
 
 Scan shift
 ----------
@@ -488,6 +492,36 @@ The routing record is timed with extracted parasitics. The table goes to
 ``build/checks/margins_<level>.txt`` and both levels to
 ``build/checks/margins.txt``.
 
+Static drop of the unit
+-----------------------
+
+``scripts/checks/ir_spread.py`` solves the static drop of VDD and VSS over
+the whole unit's grid. It reads the special nets of the top's final DEF and
+of the partition's, and places a copy of the partition's grid in each
+``ssu_part`` instance, so every via stack of the top that lands on a
+partition's M6 strap joins that partition's grid there. Each cell's current
+(its power over 0.7 V) goes to the two nearest nodes of its own row's M1
+rail, and each SRAM's current is shared by the grid nodes over it. The
+powers are those that the sign-off runs of both levels wrote for every
+instance (``power/instances.tsv``), so each partition counts with its own
+run's workload, cell by cell.
+
+Wire resistance is the kit's resistance per micron of a minimum-width wire
+times that width, per square. M8 and M9 take M7's figure, because the kit
+gives none for them, and each via takes the kit's resistance per cut over
+its cut count. The rails' via1 arrays run the whole length of a rail, so an
+array longer than 1 um joins its two layers at every node along it. The bump
+points of ``signoff/ssu_top.power.toml`` are ideal sources. The check fails
+when a node reaches no bump, a bump lies more than 1 um from an M9 strap, a
+power file lacks its columns or a line cannot be read, or the loaded current
+differs from the files' totals by more than 0.1%.
+
+The check exists because the sign-off analysis loads each partition's whole
+power at one node at the partition's centre, where the partition takes it
+over its 35 M6 straps a net. ``--part-power-scale 0`` leaves the partitions
+out, which compares with sign-off runs that counted no partition power. The
+tests in ``tests/checks`` hold the solver to hand-computed drops.
+
 Results on the present layouts
 ------------------------------
 
@@ -581,6 +615,11 @@ Each check was run once on an input that must fail.
    * - Stage margins
      - the partition run of the present RTL
      - synthesis and placement under 70 ps
+   * - Static drop of the unit
+     - a strap loaded to 4.1% of the supply, an island of VDD, a bump 1.1 um
+       off its strap, a power file without its column, and a file whose
+       total differs by 1% (``tests/checks``)
+     - exit 1 in each case
 
 What the checks leave out
 -------------------------
