@@ -10,6 +10,9 @@ Avellino-SSU
    partition
    top
    flow
+   stage_margins
+   rc_correlation
+   checks
    integration
    protocol
    design_review

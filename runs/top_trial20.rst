@@ -84,6 +84,10 @@ Figures are setup WNS and TNS in ps at SS, as each stage's record gives them.
   side of the fabric output FIFO into an entry's clock gate
   (``u_out_fifo.g_entry[6].u_gate.u_icg``, -17.3 ps), the same early-gate
   shape as the clock tree miss, since each entry gates 256 bits.
+  Routed and extracted, ``seq_start`` to ``u_sequencer.start_request`` has
+  +57.4 ps in the release layout (flat timing check of
+  ``runs/release_1_0.rst``), so that clock tree figure is the placement
+  estimate of the wire over u_part1.
 - top_trial20f slices those entry gates too. The 112 extra gates and their enable
   trees disturbed placement (+5.8 ps on the crossbar-to-decoder paths), so it
   is worse at every stage.
