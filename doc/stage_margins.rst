@@ -38,8 +38,10 @@ The partition meets every margin. The top misses three:
   capture, because the branches behind clock gates come out later once
   routed than the placement estimate said, and the ungated ones sooner.
 
-The trials on the clock tree and routing misses are in
-``runs/top_trial20.rst``. Gating the output register in slices clears the
-clock tree miss's path, and useful skew in the tree cuts the routed TNS from
--359.9 to -18.1 ps. Neither is in the flow yet. The item is open in
+The trials on the three misses are in ``runs/top_trial20.rst``. Gating the
+output register in slices clears the clock tree miss's path, and useful skew
+in the tree cuts the routed TNS from -359.9 to -18.1 ps. An input register
+for the decoder's links takes the switch's arbitration off the placement
+path, but the decoder's own load enable then limits placement at +36.9 ps.
+None of them is in the flow yet. The item is open in
 ``signoff/pending`` (``stage_margins``).

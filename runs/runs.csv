@@ -68,3 +68,4 @@ top_trial20c,ssu_top,route,-20.3,-359.9,-31.9,,0,8384.6,46718
 top_trial20d,ssu_top,cts,0.0,0.0,15.0,,,8207.8,46718
 top_trial20e,ssu_top,route,-17.3,-18.1,-10.6,,0,8458.3,46232
 top_trial20f,ssu_top,cts,-14.8,-14.8,15.0,,,8408.3,47212
+top_trial20g,ssu_top,place,36.9,0.0,12.6,,,8295.0,46936

@@ -3,7 +3,7 @@ Top stage margins: top_trial20a to top_trial20f
 
 The top misses three of its stage margins on top_real19: placement +51.4 ps
 against 70, clock tree -38.6 ps against 35 and routing -16.2 ps against 0.
-These trials aimed at the clock tree and routing misses. Each restarted from
+These trials aimed at all three misses. Each restarted from
 top_real19's placed database (or from a placement of its own, where the
 netlist changed), on the partition views of part_real16, and was judged at
 the clock tree stage and, where that stage looked right, after detailed
@@ -52,16 +52,17 @@ baseline on three threads (top_trial20a) was run first, because the thread count
 alone moves these figures: the same placed database gives -23.3 ps at the
 clock tree stage on three or four threads against -38.6 ps on six.
 
-============ ======================================================== ========= ========== ======== ==========
-Trial        Change                                                   Placement Clock tree Routed   Routed TNS
-============ ======================================================== ========= ========== ======== ==========
-top_trial20a none (baseline, 3 threads from top_real19's placement)   +51.4     -23.3      -20.3    -359.9
-top_trial20b the tree builder may copy integrated clock gates         +51.4     -23.3      not run  not run
-top_trial20c no non-default rule on any clock net                     +51.4     -23.3      -20.3    -359.9
-top_trial20d the output register gated in 8 slices of 32 bits (RTL)   +53.9     0.0        not run  not run
-top_trial20e top_trial20d and 40 ps of useful skew in the tree        +53.9     -9.7       -17.3    -18.1
-top_trial20f top_trial20e and each FIFO entry gated in 8 slices (RTL) +5.8      -14.8      not kept not kept
-============ ======================================================== ========= ========== ======== ==========
+============ ============================================================= ========= ========== ======== ==========
+Trial        Change                                                        Placement Clock tree Routed   Routed TNS
+============ ============================================================= ========= ========== ======== ==========
+top_trial20a none (baseline, 3 threads from top_real19's placement)        +51.4     -23.3      -20.3    -359.9
+top_trial20b the tree builder may copy integrated clock gates              +51.4     -23.3      not run  not run
+top_trial20c no non-default rule on any clock net                          +51.4     -23.3      -20.3    -359.9
+top_trial20d the output register gated in 8 slices of 32 bits (RTL)        +53.9     0.0        not run  not run
+top_trial20e top_trial20d and 40 ps of useful skew in the tree             +53.9     -9.7       -17.3    -18.1
+top_trial20f top_trial20e and each FIFO entry gated in 8 slices (RTL)      +5.8      -14.8      not kept not kept
+top_trial20g an input register for the decoder's links in the switch (RTL) +36.9     not run    not run  not run
+============ ============================================================= ========= ========== ======== ==========
 
 Figures are setup WNS and TNS in ps at SS, as each stage's record gives them.
 
@@ -103,9 +104,17 @@ gate whose clock pin sits far up its tree. Adopting top_trial20d's RTL change ne
 new top sign-off run (bench, coverage, mutants and equivalence on the new
 RTL), so it waits for the next layout of the top.
 
-Not run: the placement miss (crossbar source registers through the
-decoder's ``in_ready`` into all 256 ``u_decoder.packet`` bits, across the
-spine) had no trial. Its cause is the one-cycle path from every crossbar
-source into the decoder's load enable, which only an RTL change can cut
-(a holding register between the decoder and the crossbar, at one more cycle
-of latency).
+The placement miss runs from the crossbar's source registers through the
+switch's arbitration into the decoder's ``in_ready`` and so into the load
+enable of all 256 ``u_decoder.packet`` bits, across the spine in one cycle.
+top_trial20g (on the flow's six threads, from synthesis) gave the decoder's
+links an input register in the switch, the same one-entry register with a
+registered ready that each partition's responses have, so ``in_ready`` no
+longer waits for the arbitration. The arbitration paths left the worst list,
+but the placed WNS fell to +36.9 ps on the decoder's own path from its header
+bits (``u_decoder.packet[250]``) through ``in_ready`` to the 256 load
+enables, which are spread over 350 um of the spine with the FIFO storage and
+the switch's inputs that the packet bits feed. The register also halves the
+rate at which the decoder can hand links to the switch. Cutting that
+path needs the packet register's load enable itself to come from a register
+(a two-entry buffer in front of the decoder), which was not tried.
