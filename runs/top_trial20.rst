@@ -62,6 +62,7 @@ top_trial20d the output register gated in 8 slices of 32 bits (RTL)        +53.9
 top_trial20e top_trial20d and 40 ps of useful skew in the tree             +53.9     -9.7       -17.3    -18.1
 top_trial20f top_trial20e and each FIFO entry gated in 8 slices (RTL)      +5.8      -14.8      not kept not kept
 top_trial20g an input register for the decoder's links in the switch (RTL) +36.9     not run    not run  not run
+top_trial20h a two-packet input buffer in the decoder (RTL)                +63.0     not run    not run  not run
 ============ ============================================================= ========= ========== ======== ==========
 
 Figures are setup WNS and TNS in ps at SS, as each stage's record gives them.
@@ -117,4 +118,14 @@ enables, which are spread over 350 um of the spine with the FIFO storage and
 the switch's inputs that the packet bits feed. The register also halves the
 rate at which the decoder can hand links to the switch. Cutting that
 path needs the packet register's load enable itself to come from a register
-(a two-entry buffer in front of the decoder), which was not tried.
+(a two-entry buffer in front of the decoder).
+
+top_trial20h (six threads, from synthesis) is that buffer. The decoder keeps
+two packets in slots of its own, its ready to the FIFO and each slot's load
+enable come from registers, and the decoded packet is the slot that a read
+pointer selects. The crossbar-to-decoder paths left the worst list, and the
+placed WNS rose to +63.0 ps. The paths under 70 ps are now
+``seq_start`` into ``u_sequencer.start_request`` (+63.0 ps, on the placement
+estimate of its wire over u_part1; +57.4 ps routed and extracted, with the
+clock tree's skew, in the release layout), a switch target into u_part5
+(+69.1 ps), and the read pointer into the switch's target slots (+70.4 ps).
