@@ -49,7 +49,9 @@ foreach port [get_ports *] {
     set ends [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     set worst {}
     foreach end $ends {
-      set clock [get_name [get_property $end endpoint_clock]]
+      # A bound set without clock latency ends on no clock
+      set capture [get_property $end endpoint_clock]
+      set clock [expr {$capture in {NULL {}} ? "none" : [get_name $capture]}]
       set slack [get_property $end slack]
       if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
         dict set worst $clock $slack
