@@ -114,16 +114,18 @@ rc-fit-top:
 # Static drop of the whole unit
 # The sign-off analysis loads each partition's power at one node, so this
 # check spreads it over the partition's own grid, cell by cell, with the
-# power that each level's sign-off run wrote for every instance.
+# power that each level's sign-off run wrote for every instance. The SRAMs'
+# own power, which that file leaves out, comes from the partition's limits.
 IR_PART_RUN ?= $(BUILD)/signoff/ssu_part
 IR_TOP_RUN ?= $(BUILD)/signoff/ssu_top
 IR_NAME_COLUMN ?= instance
-IR_POWER_COLUMN ?= total_power
+IR_POWER_COLUMN ?= total_w
 
 check-ir-top:
 	python3 scripts/checks/ir_spread.py --top-def $(TOP)/final.def --part-def $(PART)/final.def \
 	  --top-power $(IR_TOP_RUN)/power/instances.tsv --part-power $(IR_PART_RUN)/power/instances.tsv \
 	  --name-column $(IR_NAME_COLUMN) --power-column $(IR_POWER_COLUMN) --sources $(TOP_POWER) \
+	  --macro-power-from signoff/ssu_part.limits.toml \
 	  --out $(CHECKS)/ir
 
 # Utilization, SLVT share, channels, pins and macros

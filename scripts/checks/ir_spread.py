@@ -777,6 +777,25 @@ def read_power(path, name_column, power_column):
     return power
 
 
+def add_macro_power(path, power, name_column, cell_column, extra):
+    """Add a fixed power (W) to every instance of the named cells, which the file leaves out."""
+    if not extra:
+        return 0.0
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    header = lines[0].rstrip("\r").split("\t")
+    if cell_column not in header:
+        raise CheckError(f"{path} has no column {cell_column!r} for the macros' own power")
+    name_index = header.index(name_column)
+    cell_index = header.index(cell_column)
+    added = 0.0
+    for line in lines[1:]:
+        fields = line.rstrip("\r").split("\t")
+        if fields[cell_index] in extra:
+            power[fields[name_index].replace("\\", "")] += extra[fields[cell_index]]
+            added += extra[fields[cell_index]]
+    return added
+
+
 def place_cells(layout, power, macros, skip):
     """Split the listed instances into rail cells and macros, with their boxes in the layout's own coordinates."""
     components = layout.components
@@ -961,6 +980,10 @@ def main(argv=None):
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--part-power-scale", type=float, default=1.0)
+    parser.add_argument("--cell-column", default="cell")
+    parser.add_argument("--macro-power-from", metavar="TOML", help="a limits file whose [power] macro_mw gives macro powers")
+    parser.add_argument("--macro-power", action="append", default=[], metavar="CELL=MW",
+                        help="power of every instance of a macro beyond the file's, in mW")
     parser.add_argument("--top-limit", type=float, default=2.2, help="percent of the supply, the top's share")
     parser.add_argument("--unit-limit", type=float, default=3.0, help="percent of the supply, the whole unit")
     parser.add_argument("--lumped-vias", action="store_true", help="join every via array at its centre only")
@@ -983,6 +1006,25 @@ def run(args):
         raise CheckError("--part-power is needed with --part-def")
     top_power = read_power(args.top_power, args.name_column, args.power_column)
     part_power = read_power(args.part_power, args.name_column, args.power_column) if args.part_def else {}
+    extra = {}
+    if args.macro_power_from:
+        import tomllib
+        limits = tomllib.loads(Path(args.macro_power_from).read_text())
+        for cell, milliwatts in limits.get("power", {}).get("macro_mw", {}).items():
+            extra[cell] = float(milliwatts) * 1e-3
+        if not extra:
+            raise CheckError(f"{args.macro_power_from} has no [power] macro_mw")
+    for item in args.macro_power:
+        cell, _, milliwatts = item.partition("=")
+        try:
+            extra[cell] = float(milliwatts) * 1e-3
+        except ValueError:
+            raise CheckError(f"--macro-power {item} is not CELL=MW")
+    for path, power in ((args.top_power, top_power), (args.part_power, part_power)):
+        if power:
+            added = add_macro_power(path, power, args.name_column, args.cell_column, extra)
+            if added:
+                say(f"{added * 1e3:.3f} mW of macro power added to the instances of {path}")
     say(f"{len(top_power)} instances with {sum(top_power.values()) * 1e3:.3f} mW in {args.top_power}")
     if args.part_def:
         say(f"{len(part_power)} instances with {sum(part_power.values()) * 1e3:.3f} mW in {args.part_power}")

@@ -417,3 +417,19 @@ def test_drop_over_the_limits_fails(tmp_path, platform, capsys):
 
     status, _ = run(tmp_path, platform, top, power, sources, ["--top-limit", "4.2", "--unit-limit", "4.2"])
     assert status == 0, capsys.readouterr().out
+
+
+def test_macro_power_beyond_the_file(tmp_path, platform, capsys):
+    print("a macro's own power added by its cell name")
+    top = write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
+                    components=[("u_ram", "RAMX", 99, 9, "N")])
+    power = tmp_path / "top.tsv"
+    power.write_text("instance\tcell\ttotal_power\nu_ram\tRAMX\t2.0e-5\n")
+    sources = write_sources(tmp_path / "feeds.toml", [(0, 10)])
+    status, summary = run(tmp_path, platform, top, power, sources, ["--macro-power", "RAMX=0.02"])
+    assert status == 0, capsys.readouterr().out
+    assert summary["VDD"]["unit"]["mv"] == pytest.approx(amps(4.0e-5) * 200.0 * 1e3, rel=1e-9)
+
+    status, _ = run(tmp_path, platform, top, power, sources, ["--macro-power", "RAMX"])
+    assert status == 1
+    assert "is not CELL=MW" in capsys.readouterr().out
