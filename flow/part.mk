@@ -12,6 +12,14 @@ COMMON_TCL := flow/common/open.tcl flow/common/report.tcl tools/pnr_hooks.tcl $(
   $(wildcard flow/rc/part.tcl)
 PART_ENV := DESIGN=ssu_part LEVEL=part RESULTS=$(PART) SDC=$(PART_SDC) SHIFT_SDC=$(PART_SHIFT_SDC)
 
+# The partition's stages keep the flow's thread count
+# private keeps a check's four threads from them when a check target builds
+# them as its prerequisites, which would give another layout.
+PART_THREADS := $(THREADS)
+$(PART)/floorplan.odb $(PART)/place.odb $(PART)/cts.odb $(PART)/route.odb $(PART)/eco.odb $(PART)/eco2.odb \
+  $(PART)/final.odb: private THREADS := $(PART_THREADS)
+$(PART)/ssu_part_%.lib: private THREADS := $(PART_THREADS)
+
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-final part-check part-record part-equiv \
   part-early part-gate part-ci
 part-synth: $(PART)/synth/ssu_part.v
