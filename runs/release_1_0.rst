@@ -1,0 +1,79 @@
+release_1_0: make signoff from a fresh clone
+============================================
+
+The release run is ``make -k -j4 signoff SIGNOFF_JOBS=6``, run in a fresh
+clone of commit ``a6ef24b`` whose ``build`` link pointed to an empty folder
+on a new machine, from 21:51 UTC on 2026-12-23. It rebuilt both levels from
+the RTL to GDS, ran ``signoff run`` on the partition and then on the top, and
+ran the project's checks beside them. ``-k`` lets every check run after one
+fails. The machine's 15 cores were shared with trials of the top's stage
+margins and with the hand-off views (``make handoff``) during the
+partition's run, so its times are upper figures.
+
+Layouts
+-------
+
+The rebuilt layouts are part_real16 and top_real19: every stage record of
+both levels gives the same figures as those runs (partition placement
++71.4 ps, clock tree +47.6 ps, routing +31.4 ps, final +15.4 ps and 99,807
+cells; top routing -16.2 ps, final +5.2 ps, hold +13.7 ps and 53,440 cells).
+
+==========================  ================  ===============
+Step                        Finished (UTC)    Took
+==========================  ================  ===============
+Partition to GDS and views  22:05             14 min
+Top to GDS                  22:40             35 min
+Partition sign-off          01:02             176 min
+Top sign-off                (running)
+==========================  ================  ===============
+
+Partition sign-off
+------------------
+
+::
+
+    PASS  drc          3 of 3 items passed, 8855 s
+          note: the deck ran on 88 of the die's 440 windows; --seed draws others
+    PASS  gatesim      24 of 24 items passed, 9416 s
+    PASS  mutants      2 of 2 items passed, 9930 s
+    PASS  power        3 of 3 items passed, 10367 s
+    PASS  ir           2 of 2 items passed, 10588 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ssu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal signoff_part4's: setup +25.2 ps at SS, hold +8.9 ps at
+FF, static drop 0.458%, power 91.31 mW at the workload (59.0 mW of it in the
+SRAMs), 216.2 cycles a link at 2 multipliers, 27 of 30 and 20 of 20 mutants.
+The record check, which compares the run's main figures with
+``runs/signoff.csv``, passed as well.
+
+Project checks
+--------------
+
+=====================================  ==========================================================  ======
+Check                                  Result                                                      Verdict
+=====================================  ==========================================================  ======
+Reset unknowns (RTL of both levels)    4,394 samples of 109 controls, none unknown                 PASS
+Scan shift, partition                  8 chains                                                    PASS
+Scan shift, unit                       56 chains; stopped at its 3,600 s limit (see below)         FAIL
+Clock insertion, partition             235.2 to 275.9 ps, skew 40.7 ps                             PASS
+Clock insertion, unit                  520.3 to 610.2 ps, skew 89.8 ps                             PASS
+Flat timing, partition                 func +15.6 ps setup, +10.1 ps hold (FF); shift met          PASS
+Flat timing, unit                      func +5.2 ps setup, +10.1 ps hold (FF); shift +231.0 ps     PASS
+Floorplan, partition                   SLVT 23.2%, pins and macros in place                        PASS
+Floorplan, top                         die 671.76 x 448.2 um (1.499), channels 10.8 um             PASS
+RC correlation, partition              capacitance -1.46%, slack 31.7 ps apart                     FAIL
+RC correlation, top                    capacitance -2.85%, slack 75.4 ps apart                     FAIL
+Stage margins, partition               +105.1, +71.4, +47.6, +31.4, +15.6 ps                       PASS
+Stage margins, top                     +115.9, +51.4, -38.6, -16.2, +5.2 ps                        FAIL
+=====================================  ==========================================================  ======
+
+The RC correlation and the top's stage margins fail as listed in
+``signoff/pending`` (``doc/rc_correlation.rst``, ``doc/stage_margins.rst``).
+
+The unit's scan simulation compiled the six partitions and the top and had
+shifted 1,000 of its 3,240 cycles when its 3,600 s limit (``SCAN_TIMEOUT``)
+ended it, at 5.42 GB. On the earlier run of the same layouts it took 44.5
+minutes alone on the machine; here it shared the machine with the
+partition's sign-off run and the trials. It was run again after the
+release run's checks with a limit of 7,200 s (below).
