@@ -50,9 +50,9 @@ The record check, which compares the run's main figures with
 Project checks
 --------------
 
-=====================================  ==========================================================  ======
+=====================================  ==========================================================  =======
 Check                                  Result                                                      Verdict
-=====================================  ==========================================================  ======
+=====================================  ==========================================================  =======
 Reset unknowns (RTL of both levels)    4,394 samples of 109 controls, none unknown                 PASS
 Scan shift, partition                  8 chains                                                    PASS
 Scan shift, unit                       56 chains; stopped at its 3,600 s limit (see below)         FAIL
@@ -66,7 +66,7 @@ RC correlation, partition              capacitance -1.46%, slack 31.7 ps apart  
 RC correlation, top                    capacitance -2.85%, slack 75.4 ps apart                     FAIL
 Stage margins, partition               +105.1, +71.4, +47.6, +31.4, +15.6 ps                       PASS
 Stage margins, top                     +115.9, +51.4, -38.6, -16.2, +5.2 ps                        FAIL
-=====================================  ==========================================================  ======
+=====================================  ==========================================================  =======
 
 The RC correlation and the top's stage margins fail as listed in
 ``signoff/pending`` (``doc/rc_correlation.rst``, ``doc/stage_margins.rst``).

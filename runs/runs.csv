@@ -70,3 +70,4 @@ top_trial20e,ssu_top,route,-17.3,-18.1,-10.6,,0,8458.3,46232
 top_trial20f,ssu_top,cts,-14.8,-14.8,15.0,,,8408.3,47212
 top_trial20g,ssu_top,place,36.9,0.0,12.6,,,8295.0,46936
 top_trial20h,ssu_top,place,63.0,0.0,13.1,,,8121.5,46541
+top_trial20i,ssu_top,cts,22.1,0.0,15.0,,,8697.1,47010

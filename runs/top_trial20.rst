@@ -52,18 +52,19 @@ baseline on three threads (top_trial20a) was run first, because the thread count
 alone moves these figures: the same placed database gives -23.3 ps at the
 clock tree stage on three or four threads against -38.6 ps on six.
 
-============ ============================================================= ========= ========== ======== ==========
-Trial        Change                                                        Placement Clock tree Routed   Routed TNS
-============ ============================================================= ========= ========== ======== ==========
-top_trial20a none (baseline, 3 threads from top_real19's placement)        +51.4     -23.3      -20.3    -359.9
-top_trial20b the tree builder may copy integrated clock gates              +51.4     -23.3      not run  not run
-top_trial20c no non-default rule on any clock net                          +51.4     -23.3      -20.3    -359.9
-top_trial20d the output register gated in 8 slices of 32 bits (RTL)        +53.9     0.0        not run  not run
-top_trial20e top_trial20d and 40 ps of useful skew in the tree             +53.9     -9.7       -17.3    -18.1
-top_trial20f top_trial20e and each FIFO entry gated in 8 slices (RTL)      +5.8      -14.8      not kept not kept
-top_trial20g an input register for the decoder's links in the switch (RTL) +36.9     not run    not run  not run
-top_trial20h a two-packet input buffer in the decoder (RTL)                +63.0     not run    not run  not run
-============ ============================================================= ========= ========== ======== ==========
+============ ============================================================= ========= ========== ============= =============
+Trial        Change                                                        Placement Clock tree Routed        Routed TNS
+============ ============================================================= ========= ========== ============= =============
+top_trial20a none (baseline, 3 threads from top_real19's placement)        +51.4     -23.3      -20.3         -359.9
+top_trial20b the tree builder may copy integrated clock gates              +51.4     -23.3      not run       not run
+top_trial20c no non-default rule on any clock net                          +51.4     -23.3      -20.3         -359.9
+top_trial20d the output register gated in 8 slices of 32 bits (RTL)        +53.9     0.0        not run       not run
+top_trial20e top_trial20d and 40 ps of useful skew in the tree             +53.9     -9.7       -17.3         -18.1
+top_trial20f top_trial20e and each FIFO entry gated in 8 slices (RTL)      +5.8      -14.8      not kept      not kept
+top_trial20g an input register for the decoder's links in the switch (RTL) +36.9     not run    not run       not run
+top_trial20h a two-packet input buffer in the decoder (RTL)                +63.0     not run    not run       not run
+top_trial20i top_trial20e and top_trial20h together                        +62.8     +22.1      no extraction no extraction
+============ ============================================================= ========= ========== ============= =============
 
 Figures are setup WNS and TNS in ps at SS, as each stage's record gives them.
 
@@ -94,17 +95,6 @@ Figures are setup WNS and TNS in ps at SS, as each stage's record gives them.
   trees disturbed placement (+5.8 ps on the crossbar-to-decoder paths), so it
   is worse at every stage.
 
-Result
-------
-
-No trial meets the three margins. top_trial20e, the output gate in slices with useful
-skew in the tree, removes the clock tree miss's cause and nearly all of the
-routed TNS, and leaves two misses of the same two kinds: input ports whose
-long wires over u_part1 the placement estimate overprices, and a wide clock
-gate whose clock pin sits far up its tree. Adopting top_trial20d's RTL change needs a
-new top sign-off run (bench, coverage, mutants and equivalence on the new
-RTL), so it waits for the next layout of the top.
-
 The placement miss runs from the crossbar's source registers through the
 switch's arbitration into the decoder's ``in_ready`` and so into the load
 enable of all 256 ``u_decoder.packet`` bits, across the spine in one cycle.
@@ -129,3 +119,28 @@ placed WNS rose to +63.0 ps. The paths under 70 ps are now
 estimate of its wire over u_part1; +57.4 ps routed and extracted, with the
 clock tree's skew, in the release layout), a switch target into u_part5
 (+69.1 ps), and the read pointer into the switch's target slots (+70.4 ps).
+
+top_trial20i puts the sliced output gate, the useful skew and the decoder's
+buffer together, on six threads from synthesis. Placement gives +62.8 ps and
+the clock tree +22.1 ps, where every path under 35 ps is a sequencer port
+on its wire over u_part1 (``seq_start`` +22.1 ps, ``seq_status[1]`` +31.4
+ps). The top's testbench passes on this RTL (16 of 16 runs, 216.2 cycles a
+link, by ``signoff run signoff/ssu_top.toml --only bench`` on the trial's
+tree). Detailed routing, though, ended after 58 minutes with 9 violations
+left, against 12 minutes and none on top_real19, and extraction refuses a
+layout with faults, so the routed stage has no figure.
+
+Result
+------
+
+No trial meets all three margins, and none is in the flow. Together they
+take every path inside the top off the placement and clock tree misses: the
+sliced output gate and useful skew clear the clock tree miss's path and cut
+the routed TNS from -359.9 to -18.1 ps, and the decoder's input buffer lifts
+placement to +63 ps. What is left is of two kinds: the sequencer's port
+paths, whose wires over u_part1 the placement estimate prices slower than
+they route, and wide clock gates whose clock pins sit far up their trees
+(the FIFO entries'). The RTL changes need a new top sign-off run (bench,
+coverage, mutants and equivalence on the new RTL) and a routable layout, so
+they wait for the next layout of the top. Not tried: an estimate that prices
+the port wires over the partitions as the M7 wires they are.
