@@ -525,10 +525,10 @@ tests in ``tests/checks`` hold the solver to hand-computed drops.
 Results on the present layouts
 ------------------------------
 
-The partition is part_real16 (77,574 cells after synthesis, 99,807 after
-routing) and the top is top_real18 (53,428 cells) with six copies of it, as
-``make`` builds them. Each row names what was run; figures are at SS unless
-the row says otherwise.
+Figures from the release run (``runs/release_1_0.rst``) on part_real16
+(77,574 cells after synthesis, 99,807 after routing) and top_real19 (53,440
+cells) with six copies of it, as ``make`` builds them. Figures are at SS
+unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -537,49 +537,54 @@ the row says otherwise.
      - Partition
      - Top with six partitions
    * - Scan shift
-     - 8 chains, 25,149 flops, each chain's length and polarity as traced
-       (part_real9 and part_real16): PASS
-     - 56 chains through the unit, each chain's length and polarity as
-       traced (1,138 to 3,144 flops), on part_real16 and top_real18: PASS
+     - 8 chains, 25,149 flops, each chain's length and polarity as traced:
+       PASS
+     - 56 chains through the unit (1,138 to 3,144 flops): stopped at its
+       3,600 s limit after 1,000 of 3,240 cycles on the shared machine:
+       FAIL (44.5 min and PASS alone on the same layouts, top_real19)
    * - Reset unknowns
      - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
        levels)
      - (same run)
    * - Flat timing, ``func``
      - setup +15.6 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
-     - setup +5.4 ps, hold +21.7 ps at SS and +10.1 ps at FF, every net
+     - setup +5.2 ps, hold +21.7 ps at SS and +10.1 ps at FF, every net
        annotated: PASS
    * - Flat timing, ``shift``
      - setup +4,587.2 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
-     - setup +230.9 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
+     - setup +231.0 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
    * - Clock insertion
      - 235.2 to 275.9 ps, skew 40.7 ps: PASS
-     - 520.3 to 610.3 ps, skew 89.9 ps; the trunk reaches each partition's
-       first buffer at 291.4 to 317.9 ps against 330, and each partition's
-       tree adds 269.6 to 272.6 ps: PASS
+     - 520.3 to 610.2 ps, skew 89.8 ps: PASS
    * - Floorplan
-     - utilization 64.0% against 62 (within 4 points), SLVT 23.2%, every pin
-       and macro in place: PASS
-     - die 671.8 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 26.4%:
+     - SLVT 23.2%, every pin and macro in place: PASS
+     - die 671.76 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 26.5%:
        PASS
    * - Layer RC
      - capacitance -1.46% (wire alone -2.98%), slack 31.7 ps apart at
        ``u_service.xb_req_in_ready``: FAIL
-     - capacitance -2.87% (wire alone -3.75%), slack 103.1 ps apart at
-       ``u_part0/xb_in_link[178]``: FAIL
+     - capacitance -2.85% (wire alone -3.73%), slack 75.4 ps apart at
+       ``u_decoder.u_config.g_owner[5].pending_table[55]``: FAIL
    * - Stage margins
      - synthesis +105.1, placement +71.4, tree +47.6, routing +31.4, ECO
        +15.6 ps: PASS
-     - synthesis +115.9 and ECO +5.4 ps met; placement +51.4, tree -38.6,
+     - synthesis +115.9 and ECO +5.2 ps met; placement +51.4, tree -38.6,
        routing -16.2 ps: FAIL
+   * - Static drop of the unit
+     - (the partition's own drop is the sign-off run's, 0.458%)
+     - top's share 2.603% VDD (at u_part5's west edge), 2.062% VSS; whole
+       unit 2.809% and 2.338%: FAIL on VDD. With the partitions at zero
+       0.953% and 0.908%
 
 The fitted layer RC brings the total capacitance within 1.5% and 3% of the
 extraction, but one wire value per micron cannot follow both the coupled
 short nets and the long lone wires, and the worst paths at both levels are
-port paths on such wires. The top's stage margins fall on the crossbar's
-paths across the spine, which the fitted estimate now prices close to the
-extraction, so the placed and clock tree stages no longer read the margin
-that the old estimate showed.
+port paths on such wires. The top's stage margins and the trials on them
+are in :doc:`stage_margins`. The drop check agrees with the sign-off
+analysis where their load models agree (the top's cells alone, 0.95%
+against 0.90%), and with each partition's power spread over its grid the
+top's share on VDD is over its 2.2%, at the M6 landings beside an SRAM
+column on the partitions' edges.
 
 Seen to fail
 ------------
@@ -633,7 +638,10 @@ What the checks leave out
 * The scan simulation stubs the SRAMs and clocks both domains on the same
   edges. It proves the chains shift, not that capture works.
 * A driver without parasitics that has no load is only counted, not failed.
-* The scan simulation of the whole unit is not run: the four-state
-  simulator needs about 13 GB for one routed partition, and the top flattens
-  six of them. The top's 56 chains have been traced on earlier layouts.
-  ``SCAN_TIMEOUT`` (in seconds) sets the limit of each simulation.
+* The scan simulation of the whole unit needs about 5.5 GB and 45 minutes
+  alone on the machine, and more beside other runs. ``SCAN_TIMEOUT`` (in
+  seconds) sets the limit of each simulation.
+* The drop check models neither the package nor the bumps' own resistance,
+  gives M8 and M9 M7's sheet resistance, and spreads each SRAM's current
+  evenly over the grid nodes above it, since the kit's SRAMs have no pin
+  metal of their own in the DEF.

@@ -77,3 +77,27 @@ ended it, at 5.42 GB. On the earlier run of the same layouts it took 44.5
 minutes alone on the machine; here it shared the machine with the
 partition's sign-off run and the trials. It was run again after the
 release run's checks with a limit of 7,200 s (below).
+
+Static drop of the unit
+-----------------------
+
+The drop check was added to ``make signoff``'s checks after this run had
+started, so it was run by hand on the run's layouts and on the power files
+of both sign-off runs, with the command that ``make check-ir-top`` gives:
+
+::
+
+    ir_spread: 14.600 mW of macro power added to the instances of build/signoff/ssu_part/power/instances.tsv
+    ir_spread: VDD top's share: 18.223 mV, 2.603% (limit 2.2%) over, at M6 (456.192, 352.263) in u_part5
+    ir_spread: VDD whole unit: 19.665 mV, 2.809% (limit 3.0%) ok, at M4 (455.604, 349.512) in u_part5
+    ir_spread: VSS top's share: 14.434 mV, 2.062% (limit 2.2%) ok, at M6 (215.492, 106.353) in u_part0
+    ir_spread: VSS whole unit: 16.365 mV, 2.338% (limit 3.0%) ok, at M4 (455.412, 114.432) in u_part2
+    ir_spread: finished in 52 s, peak memory 2.10 GB
+    ir_spread: FAIL
+
+With ``--part-power-scale 0`` (the top's 15.03 mW alone) it reads 0.953% on
+VDD and 0.908% on VSS, where the sign-off analysis read 0.90% for the same
+load (signoff_top2). The grid has 992,264 VDD and 1,015,104 VSS nodes, and
+each partition is fed at 840 to 900 landings a net. The top's share is
+missed on VDD, at the M6 landings over the SRAM column by the west edge of
+the east partitions.
