@@ -75,8 +75,10 @@ The unit's scan simulation compiled the six partitions and the top and had
 shifted 1,000 of its 3,240 cycles when its 3,600 s limit (``SCAN_TIMEOUT``)
 ended it, at 5.42 GB. On the earlier run of the same layouts it took 44.5
 minutes alone on the machine; here it shared the machine with the
-partition's sign-off run and the trials. It was run again after the
-release run's checks with a limit of 7,200 s (below).
+partition's sign-off run and the trials. It was run again on the same
+netlists with a limit of 7,200 s, beside the top's sign-off run, and passed
+in 70.3 minutes at 5.48 GB (``scan: PASS ssu_top, 56 chains``, every chain's
+length and polarity as traced).
 
 Static drop of the unit
 -----------------------
