@@ -2,7 +2,9 @@
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
-SCAN_TIMEOUT ?= 3600
+# The unit's scan simulation takes 45 minutes alone and 70 beside a sign-off
+# run, which make signoff starts at the same time.
+SCAN_TIMEOUT ?= 7200
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SRAM_LEFS := $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x256.lef
