@@ -540,8 +540,8 @@ unless the row says otherwise.
      - 8 chains, 25,149 flops, each chain's length and polarity as traced:
        PASS
      - 56 chains through the unit (1,138 to 3,144 flops): stopped at its
-       3,600 s limit after 1,000 of 3,240 cycles on the shared machine:
-       FAIL (44.5 min and PASS alone on the same layouts, top_real19)
+       3,600 s limit after 1,000 of 3,240 cycles beside the partition's
+       sign-off run: FAIL; run again with 7,200 s: PASS in 70.3 min
    * - Reset unknowns
      - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
        levels)
