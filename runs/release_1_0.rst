@@ -24,7 +24,8 @@ Step                        Finished (UTC)    Took
 Partition to GDS and views  22:05             14 min
 Top to GDS                  22:40             35 min
 Partition sign-off          01:02             176 min
-Top sign-off                (running)
+Top sign-off                03:30             147 min
+Whole run                                     5 h 39 min
 ==========================  ================  ===============
 
 Partition sign-off
@@ -46,6 +47,29 @@ FF, static drop 0.458%, power 91.31 mW at the workload (59.0 mW of it in the
 SRAMs), 216.2 cycles a link at 2 multipliers, 27 of 30 and 20 of 20 mutants.
 The record check, which compares the run's main figures with
 ``runs/signoff.csv``, passed as well.
+
+Top sign-off
+------------
+
+The top's run started after the partition's had passed, so its levels check
+read that verdict on the same GDS.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 5374 s
+    PASS  drc          3 of 3 items passed, 8807 s
+          note: the deck ran on 612 of the die's 3060 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ssu_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal signoff_top3's: setup +7.6 ps at SS, hold +13.6 ps at
+FF, worst slew 301.2 ps with no pin over 320 ps, power 562.9 mW with the six partitions at their own run's 91.31 mW, 29 of
+30 and 17 of 20 mutants, and no DRC marker in the draw. In shift mode setup has +264.8 ps. The only item that
+fails is the drop, 6.527% on VDD and 6.373% on VSS, with each partition's
+power loaded at one node at its centre. It is on the pending list, so the
+verdict is OPEN. make ended with an error because three of the project's
+checks failed (below), and ``-k`` let the others finish.
 
 Project checks
 --------------
