@@ -107,10 +107,15 @@ def amps(watts):
     return watts / VOLTS
 
 
+def one_strap(tmp_path):
+    """A 100 um M9 strap of VDD with a macro at its far end."""
+    return write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
+                     components=[("u_ram", "RAMX", 99, 9, "N")])
+
+
 def test_single_strap(tmp_path, platform, capsys):
     print("single M9 strap fed at one end, macro load at the other")
-    top = write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
-                    components=[("u_ram", "RAMX", 99, 9, "N")])
+    top = one_strap(tmp_path)
     watts = 3.5e-5
     power = write_power(tmp_path / "top.tsv", [("u_ram", watts)])
     status, summary = run(tmp_path, platform, top, power, write_sources(tmp_path / "feeds.toml", [(0, 10)]))
@@ -349,8 +354,7 @@ def test_island_fails(tmp_path, platform, capsys):
 
 def test_feed_point_off_the_strap(tmp_path, platform, capsys):
     print("feed points 0.9 um and 1.1 um beside a 1 um wide M9 strap")
-    top = write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
-                    components=[("u_ram", "RAMX", 99, 9, "N")])
+    top = one_strap(tmp_path)
     power = write_power(tmp_path / "top.tsv", [("u_ram", 3.5e-5)])
     status, summary = run(tmp_path, platform, top, power, write_sources(tmp_path / "near.toml", [(0, 11.4)]))
     assert status == 0, capsys.readouterr().out
@@ -365,8 +369,7 @@ def test_feed_point_off_the_strap(tmp_path, platform, capsys):
 
 def test_power_file_without_the_column(tmp_path, platform, capsys):
     print("power file whose power column has another name")
-    top = write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
-                    components=[("u_ram", "RAMX", 99, 9, "N")])
+    top = one_strap(tmp_path)
     power = write_power(tmp_path / "top.tsv", [("u_ram", 3.5e-5)], header=("instance", "power"))
     sources = write_sources(tmp_path / "feeds.toml", [(0, 10)])
     status, _ = run(tmp_path, platform, top, power, sources)
@@ -387,8 +390,7 @@ def test_power_file_without_the_column(tmp_path, platform, capsys):
 
 def test_loads_disagree_with_the_file(tmp_path, platform, capsys):
     print("power file rows that are not in the layout, 0.05% and 1% of the total")
-    top = write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
-                    components=[("u_ram", "RAMX", 99, 9, "N")])
+    top = one_strap(tmp_path)
     sources = write_sources(tmp_path / "feeds.toml", [(0, 10)])
     power = write_power(tmp_path / "small.tsv", [("u_ram", 3.5e-5), ("u_ghost", 3.5e-5 * 0.0005)])
     status, summary = run(tmp_path, platform, top, power, sources)
@@ -405,8 +407,7 @@ def test_loads_disagree_with_the_file(tmp_path, platform, capsys):
 
 def test_drop_over_the_limits_fails(tmp_path, platform, capsys):
     print("one strap loaded to 4.1% of the supply, over both limits")
-    top = write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
-                    components=[("u_ram", "RAMX", 99, 9, "N")])
+    top = one_strap(tmp_path)
     power = write_power(tmp_path / "top.tsv", [("u_ram", 1.0e-4)])
     sources = write_sources(tmp_path / "feeds.toml", [(0, 10)])
     status, summary = run(tmp_path, platform, top, power, sources)
@@ -421,8 +422,7 @@ def test_drop_over_the_limits_fails(tmp_path, platform, capsys):
 
 def test_macro_power_beyond_the_file(tmp_path, platform, capsys):
     print("a macro's own power added by its cell name")
-    top = write_def(tmp_path / "top.def", "top", (110, 20), {"VDD": [wire("M9", 1.0, 0, 10, 100, 10)]},
-                    components=[("u_ram", "RAMX", 99, 9, "N")])
+    top = one_strap(tmp_path)
     power = tmp_path / "top.tsv"
     power.write_text("instance\tcell\ttotal_power\nu_ram\tRAMX\t2.0e-5\n")
     sources = write_sources(tmp_path / "feeds.toml", [(0, 10)])
