@@ -54,12 +54,26 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the partitions
 # Each partition's M6 straps are its supply pins, and stacked vias join the
-# M9 straps down to them wherever the two cross on one net. No M8 runs over a
-# partition because its straps would take the landing of most of those vias.
-define_pdn_grid -name partitions -macro -cells ssu_part -voltage_domains CORE -halo {0 0 0 0}
-# The stack's M7 pads take the width of its cut array, and M7 may be at most
-# 0.64 um wide across its direction (M7.W.2, 1,440 markers in top_real12 at
-# five columns of cuts), so the array keeps two columns.
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
+# M9 straps down to them wherever the two cross on one net.
+# Over a partition, half the M9 straps of a net lie under no bump pad of it.
+# M8 straps in the gaps between the partition's M6 strap pairs tie every M9
+# strap of a net to its neighbours, so that all of them carry bump current
+# down to the partition, and they leave the stacks' landings on M6 free. The
+# partition's pairs repeat every 5.4 um, and the gaps' centres lie 4.485 um
+# above a pair-repeat from the outline's lower edge in R0 and 3.615 um in MX,
+# so each orientation has a grid of its own.
+proc partition_grid {name orient gap_centre} {
+  global top_part_m8_width
+  define_pdn_grid -name $name -macro -cells ssu_part -orient $orient -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid $name -layer M8 -width $top_part_m8_width -pitch 10.8 \
+    -spacing [expr {5.4 - $top_part_m8_width}] -offset $gap_centre
+  # The stack's M7 pads take the width of its cut array, and M7 may be at most
+  # 0.64 um wide across its direction (M7.W.2, 1,440 markers in top_real12 at
+  # five columns of cuts), so the array keeps two columns.
+  add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
+  add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
+}
+partition_grid partitions_r0 R0 4.485
+partition_grid partitions_mx MX 3.615
 
 pdngen

@@ -28,6 +28,14 @@ puts "place: $swapped delay cells swapped for $top_swap_buffer"
 # Buffer every port
 buffer_ports
 
+# Estimate congestion on the layers that signals route on
+# Without this the placer's estimate counts M8 and M9 as free signal layers,
+# and the top's straps there move the placement.
+lassign $kit_signal_layers($level) bottom_layer top_layer
+lassign $kit_clock_layers($level) clock_bottom clock_top
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom-$clock_top
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
+
 # Place once for the scan order
 # Routability-driven placement spreads the crossbar's switch, whose wires
 # crowd the middle of the spine at any cell density.

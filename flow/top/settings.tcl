@@ -18,6 +18,7 @@ set top_clock_corner 6.0
 # Power grid
 set top_strap_pitch 8.75
 set top_strap_width 1.6
+set top_part_m8_width 1.6
 set top_spine_pitch 21.6
 set top_spine_m5_pitch 5.4
 set top_spine_m7_pitch 10.8
