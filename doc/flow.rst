@@ -116,19 +116,19 @@ Power grid
 
 The partition builds rails on M1 and M2 and straps on M5 and M6. Its M6 straps are its supply pins, and its M5 straps stand close (``part_strap_pitch``, 2.7 um) because the SRAMs draw most of their current through M4 pins that the grid reaches only under an M5 strap.
 
-The top builds its own rails and M5 to M7 straps in the spine and an M8 and M9 mesh over the whole die. The M9 straps are ``top_strap_width`` (1.6 um) wide at ``top_strap_pitch`` (8.75 um), a quarter of the 35 um bump pitch, and they are placed so that every 16 um bump pad covers two straps of its own net. Stacked vias join M9 to a partition's M6 straps wherever the two cross on one net. No M8 runs over a partition, and the stack keeps two columns of cuts so that its M7 pads stay within the M7 width rule. The bump feed points for the drop analysis are written from the floorplan's DEF to ``signoff/ssu_top.power.toml``.
+The top builds its own rails and M5 to M7 straps in the spine and an M8 and M9 mesh over the whole die. The M9 straps are ``top_strap_width`` (1.6 um) wide at ``top_strap_pitch`` (8.75 um), a quarter of the 35 um bump pitch, and they are placed so that every 16 um bump pad covers two straps of its own net. Stacked vias join M9 to a partition's M6 straps wherever the two cross on one net. Over a partition the M8 straps lie in the gaps between its M6 strap pairs, with one grid for each orientation of the partition (``partition_grid`` in ``flow/top/pdn.tcl``), so that they tie the M9 straps together and leave the stacks' landings free. The stack keeps two columns of cuts so that its M7 pads stay within the M7 width rule. The bump feed points for the drop analysis are written from the floorplan's DEF to ``signoff/ssu_top.power.toml``.
 
 Placement
 ---------
 
-Global placement runs at ``place_density`` (0.70 at the partition, 0.35 at the top, where the crossbar's wires crowd the middle of the spine). Cells with eight or more pins keep a free site on each side, because rows of them left knots of shorts that detailed routing could not open. Every switching port gets a buffer. ``scan_en`` is held low in functional mode, where repair would leave all its loads on one wire. It is released for one repair with the tester's driver to get a buffer tree. Repair then fixes design rules and setup to the 70 ps margin, and the cells are legalized. At the top the delay cells of synthesis are swapped for buffers, because the router reaches their input pin only against the M1 corner spacing, and the top repairs hold with buffers alone.
+Global placement runs at ``place_density`` (0.70 at the partition, 0.35 at the top, where the crossbar's wires crowd the middle of the spine). At the top the placer's congestion estimate is given the signal and clock layers of the router first, because without them it counts M8 and M9 as free signal layers and the power straps there move the placement. The top's port wires cross ``u_part1`` on M7, the only signal layer above the partition's obstruction, so at placement and at the clock tree every two-pin port net that runs mostly over the partition is estimated with the fitted M7 values instead of the mean signal values (``flow/top/port_wires.tcl``). The mean values priced a 197 um port wire at about three times the delay that it has once routed. Cells with eight or more pins keep a free site on each side, because rows of them left knots of shorts that detailed routing could not open. Every switching port gets a buffer. ``scan_en`` is held low in functional mode, where repair would leave all its loads on one wire. It is released for one repair with the tester's driver to get a buffer tree. Repair then fixes design rules and setup to the 70 ps margin, and the cells are legalized. At the top the delay cells of synthesis are swapped for buffers, because the router reaches their input pin only against the M1 corner spacing, and the top repairs hold with buffers alone.
 
 Clock tree
 ----------
 
 At the partition the register tree is built of SLVT ``BUFx12f`` stages from a ``BUFx16f`` root, with a skew bound of ``cts_max_skew`` (40 ps) and wires estimated on M5. The SRAM clock pins are taken off the clock before the tree is built, because the tree builder would put them on a tree of their own about 120 ps early. Each SRAM then hangs on the register tree by a branch of two buffers, at a point chosen so that its clock pin lands within ``cts_sram_window`` (8 ps) of the registers' median.
 
-At the top a trunk of SLVT ``BUFx16f`` buffers, one every ``top_trunk_step`` (130 um), climbs from the corner pin over ``u_part0`` on M7 and runs east along the middle of the spine, with an SLVT ``BUFx12f`` tap for each partition. The top's registers hang on the trunk so that they are clocked ``top_register_lead`` (15 ps) before the partitions' mean register, because a later top put thousands of hold buffers on the partition outputs. At both levels the port budgets are then timed against the built tree and setup and hold are repaired to the stage margins. The partition repairs both twice, since hold buffers on port paths take setup slack.
+At the top a trunk of SLVT ``BUFx16f`` buffers, one every ``top_trunk_step`` (130 um), climbs from the corner pin over ``u_part0`` on M7 and runs east along the middle of the spine, with an SLVT ``BUFx12f`` tap for each partition. The top's registers hang on the trunk so that they are clocked ``top_register_lead`` (15 ps) before the partitions' mean register, because a later top put thousands of hold buffers on the partition outputs. At both levels the port budgets are then timed against the built tree and setup and hold are repaired to the stage margins. At the top the repair is told to close every end within its reach (``tools/pnr_top_hooks.tcl``), because by default it stops at the worst end and left dozens of paths a few picoseconds under the 35 ps margin. The partition repairs both twice, since hold buffers on port paths take setup slack.
 
 Routing
 -------
@@ -144,7 +144,7 @@ The ECO times the layout on the route stage's extraction, repairs setup and then
 
 Both levels run a second round (``eco2``) on the first round's extraction, which repairs timing alone and routes only the nets it changed. At the top a round in mode ``shift`` (``eco_shift``) stands between the two. With ``scan_mode`` at 1 the reset pins reach the synchronizers' clears and the registers behind the bypass selects directly, and the functional constraints drop their hold. The round grows a chain of ``top_reset_delay_cell`` buffers on each reset pin's own net, behind its port buffer, until every path from the pin holds in shift mode with ``top_reset_hold_extra`` over the ECO's hold margin, and then repairs hold as the other rounds do. A chain at the registers' data pins would delay their functional paths as well. At the top every round also puts a buffer back on each input that repair left without one. The first round repairs slews and loads to ``eco_slew_margin`` (10%) under their limits on estimated wires.
 
-The second round of the top also repairs slews on the extraction (``flow/top/eco_slew.tcl``). Sign-off checks slews in every mode, and so on the ``scan_en`` tree, which the functional constraints hold at 0 and hide from the timer; the round lifts that case, picks the nets with a load pin over 90% of the limit, holds every other net for the repair, which aims 25% under the limit, and sets the case again. Input nets among them route again without the spaced rule, which can turn a wire away from the tracks beside a stack column's M7 pads. A repair of every net at once buffered 681 nets and cost 91 ps of setup once routed (``runs/top_real19.rst``).
+The second round of the top also repairs slews on the extraction (``flow/top/eco_slew.tcl``). Sign-off checks slews in every mode, and so on the ``scan_en`` tree, which the functional constraints hold at 0 and hide from the timer; the round lifts that case, picks the nets with a load pin over 90% of the limit, holds every other net for the repair, which aims 25% under the limit, and sets the case again. Input nets among them route again without the spaced rule, which can turn a wire away from the tracks beside a stack column's M7 pads, and a port's own cell that stands more than 5 um along the spine from its pin is moved above the pin before legalizing, since that run is on the lower layers. A repair of every net at once buffered 681 nets and cost 91 ps of setup once routed (``runs/top_real19.rst``).
 
 The second round of each level finally moves, by a site, the cells listed in ``flow/part/eco_moves.tcl`` or ``flow/top/eco_moves.tcl``: cells whose M1 pin the router reaches with a via 3 nm off the pin, which the sign-off deck marks as V0.M1.AUX.3. The lists name instances of the present netlists and must be found again, at the marker points of a sign-off DRC run, after any change upstream of the round.
 

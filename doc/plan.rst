@@ -312,7 +312,9 @@ The static IR drop limit of 3% a rail is shared between the levels, since their 
 
 The drop is set where current is dense and the grid is sparse. At the partition the SRAMs draw about two thirds of the power (59 of 90 mW at the workload, signoff_part2) through their M4 supply pins, which the grid reaches only where an M5 strap crosses them. On the first layouts, with M5 straps at 5.4 um, the drop peaked at 1.04% beside the top of a bank column, where the high bank's current and the SRAM clock buffer meet. Halving the M5 pitch to 2.7 um doubles the M4 to M5 connections over every SRAM and halves the current through each via stack and the length of M5 that carries it, so the SRAM share of the drop falls to about half, about 0.5% against the 0.64% aim. The logic rails are no concern. At 1.6 uA/um2 of logic current a VDD rail (0.54 um apart, about 28 ohm/um for M1 and M2 together) fed from straps L apart drops i r L^2 / 8, which is 0.1 mV at L = 5.4 um.
 
-At the top, half of the 14.8 mW is clock power in the spine, concentrated at the crossbar's clock buffers. With M5 straps 21.6 um apart a rail carries current over 10.8 um, and at about 5 uA/um2 under the buffers that alone is about 4 mV (0.6%). The spine's M5 straps are therefore laid every 5.4 um, which takes that part to about 0.3 mV (0.04%), and its M7 straps every 10.8 um, which halves the lateral path from the M8 mesh down to M6. The M8 and M9 mesh and the bump pattern stay as they are.
+At the top, half of the 14.8 mW is clock power in the spine, concentrated at the crossbar's clock buffers. With M5 straps 21.6 um apart a rail carries current over 10.8 um, and at about 5 uA/um2 under the buffers that alone is about 4 mV (0.6%). The spine's M5 straps are therefore laid every 5.4 um, which takes that part to about 0.3 mV (0.04%), and its M7 straps every 10.8 um, which halves the lateral path from the M8 mesh down to M6. The bump pattern stays as it is.
+
+Over the partitions the spine's M8 straps would cover the partitions' M6 straps, which also run horizontally, and take the landings of the stacks. Of each net's M9 straps over a partition, 8.75 um apart, only two in four lie under a pad of that net. The others got their current through the partition's M6 straps alone, and the drop check read the top's VDD share at 2.60% beside the SRAM column at the west edge of ``u_part2`` and ``u_part5``, where the nearest fed strap is 17.5 um away. M8 straps of 1.6 um therefore lie in the 4.7 um gaps between the partition's M6 strap pairs, one net a gap, so that each net has one every 10.8 um, and join every M9 strap to its neighbours. A partition draws 130 mA over about 41,000 um2 (3.2 uA/um2). An M9 strap with no pad collects about 5.3 mA over the partition's height and takes it from about 18 M8 straps, each carrying 0.3 mA over at most 8.75 um at 0.25 ohm/um, which is under 1 mV. With the release run's power the drop check then reads the top's share at 1.40% on VDD and 1.27% on VSS, within 80% of 2.2%.
 
 .. list-table:: SRAM power for IR analysis (estimates, typical-only macro views)
    :header-rows: 1
