@@ -1,7 +1,0 @@
-# Router settings of the top's clock tree stage
-
-# Close every end within reach
-# The repair otherwise stops at the worst end and leaves paths under the
-# stage margin that it could still mend (RSZ-9945 in the clock tree log of
-# the top's first layout with its port wires priced as M7).
-set_opt_config -close_reachable 1
