@@ -1,7 +1,6 @@
 # Top placement
 
 source $::env(FLOW_ROOT)/flow/common/open.tcl
-source $flow_dir/top/port_wires.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -54,7 +53,6 @@ if {[info exists tool_repair_args]} {
   set repair_args $tool_repair_args
 }
 estimate_parasitics -placement
-price_port_wires
 repair_design {*}$repair_args
 repair_timing -setup -setup_margin $place_setup_margin
 
@@ -65,7 +63,6 @@ check_placement -verbose
 
 # Report
 estimate_parasitics -placement
-price_port_wires
 source $flow_dir/common/report.tcl
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $results/$stage.hold.rpt
