@@ -71,3 +71,8 @@ top_trial20f,ssu_top,cts,-14.8,-14.8,15.0,,,8408.3,47212
 top_trial20g,ssu_top,place,36.9,0.0,12.6,,,8295.0,46936
 top_trial20h,ssu_top,place,63.0,0.0,13.1,,,8121.5,46541
 top_trial20i,ssu_top,cts,22.1,0.0,15.0,,,8697.1,47010
+top_real20,ssu_top,final,-4.9,-7.5,-5.6,0,0,8929.2,52904
+top_real21,ssu_top,final,19.2,0.0,10.5,0,0,8637.6,49875
+top_trial21,ssu_top,cts,4.9,0.0,15.0,,,8328.7,46718
+top_real22,ssu_top,final,19.0,0.0,10.5,0,0,8637.6,49875
+top_trial22,ssu_top,final,6.3,0.0,13.4,0,0,8871.5,50832
