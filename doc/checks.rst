@@ -525,10 +525,12 @@ tests in ``tests/checks`` hold the solver to hand-computed drops.
 Results on the present layouts
 ------------------------------
 
-Figures from the release run (``runs/release_1_0.rst``) on part_real16
-(77,574 cells after synthesis, 99,807 after routing) and top_real19 (53,440
-cells) with six copies of it, as ``make`` builds them. Figures are at SS
-unless the row says otherwise.
+The partition's figures come from the release run (``runs/release_1_0.rst``)
+on part_real16 (77,574 cells after synthesis, 99,807 after routing). The
+top's come from top_real22 (49,875 cells) with six copies of part_real16, as
+``make`` builds them (``runs/top_real21.rst``, ``runs/top_real22.rst``), and
+its drop from the power of signoff_top6. Figures are at SS unless the row
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -539,52 +541,52 @@ unless the row says otherwise.
    * - Scan shift
      - 8 chains, 25,149 flops, each chain's length and polarity as traced:
        PASS
-     - 56 chains through the unit (1,138 to 3,144 flops): stopped at its
-       3,600 s limit after 1,000 of 3,240 cycles beside the partition's
-       sign-off run: FAIL; run again with 7,200 s: PASS in 70.3 min
+     - 56 chains through the unit (1,138 to 3,144 flops), each as traced:
+       PASS in 75.3 min at 5.43 GB beside the sign-off run
    * - Reset unknowns
      - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
        levels)
      - (same run)
    * - Flat timing, ``func``
      - setup +15.6 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
-     - setup +5.2 ps, hold +21.7 ps at SS and +10.1 ps at FF, every net
+     - setup +19.2 ps, hold +21.7 ps at SS and +10.1 ps at FF, every net
        annotated: PASS
    * - Flat timing, ``shift``
      - setup +4,587.2 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
-     - setup +231.0 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
+     - setup +140.5 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
    * - Clock insertion
      - 235.2 to 275.9 ps, skew 40.7 ps: PASS
-     - 520.3 to 610.2 ps, skew 89.8 ps: PASS
+     - 515.3 to 592.7 ps, skew 77.4 ps: PASS
    * - Floorplan
      - SLVT 23.2%, every pin and macro in place: PASS
-     - die 671.76 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 26.5%:
+     - die 671.76 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 27.6%:
        PASS
    * - Layer RC
      - capacitance -1.46% (wire alone -2.98%), slack 31.7 ps apart at
        ``u_service.xb_req_in_ready``: FAIL
-     - capacitance -2.85% (wire alone -3.73%), slack 75.4 ps apart at
-       ``u_decoder.u_config.g_owner[5].pending_table[55]``: FAIL
+     - capacitance -3.10% (wire alone -4.01%), slack 110.7 ps apart at
+       ``u_crossbar.g_source[2].u_rsp.hold_data[0]``: FAIL
    * - Stage margins
      - synthesis +105.1, placement +71.4, tree +47.6, routing +31.4, ECO
        +15.6 ps: PASS
-     - synthesis +115.9 and ECO +5.2 ps met; placement +51.4, tree -38.6,
-       routing -16.2 ps: FAIL
+     - synthesis +115.9, routing +16.7 and ECO +19.0 ps met; placement
+       +66.3 and tree +14.6 ps: FAIL
    * - Static drop of the unit
      - (the partition's own drop is the sign-off run's, 0.458%)
-     - top's share 2.603% VDD (at u_part5's west edge), 2.062% VSS; whole
-       unit 2.809% and 2.338%: FAIL on VDD. With the partitions at zero
-       0.953% and 0.908%
+     - top's share 1.395% VDD (at u_part3's west edge), 1.273% VSS; whole
+       unit 1.836% and 1.586%: PASS. With the partitions at zero 0.750% and
+       0.753%
 
 The fitted layer RC brings the total capacitance within 1.5% and 3% of the
 extraction, but one wire value per micron cannot follow both the coupled
 short nets and the long lone wires, and the worst paths at both levels are
 port paths on such wires. The top's stage margins and the trials on them
-are in :doc:`stage_margins`. The drop check agrees with the sign-off
-analysis where their load models agree (the top's cells alone, 0.95%
-against 0.90%), and with each partition's power spread over its grid the
-top's share on VDD is over its 2.2%, at the M6 landings beside an SRAM
-column on the partitions' edges.
+are in :doc:`stage_margins`. The drop check agreed with the sign-off
+analysis where their load models agree (the top's cells alone on the
+release layout, 0.95% against 0.90%). On that layout, with each partition's
+power spread over its grid, the top's share on VDD was 2.603%, over its
+2.2%, at the M6 landings beside an SRAM column on the partitions' edges. The
+M8 straps over the partitions take it to 1.395%.
 
 Seen to fail
 ------------
