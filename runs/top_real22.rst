@@ -81,3 +81,43 @@ record would need that fixed before it goes into the flow.
 
 Not tried: a tree for the output FIFO's entry gates that is built apart and
 balanced to the registers, which top_trial22's placement would need.
+
+Sign-off run
+------------
+
+signoff_top6 is ``signoff run signoff/ssu_top.toml -j 6 --record`` on
+top_real22, after the partition's PASS run of the release (part_real16),
+from 07:21 to 10:05 UTC. The unit's scan shift ran beside it on a second
+build folder whose netlists equal top_real22's byte for byte.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 2235 s
+    OPEN  ir           0 of 2 items passed, 4223 s
+            fail drop/VDD: 3.7511 % (at most 2.2), 26.3 mV at u_part3 (109.728, 352.263)
+            fail drop/VSS: 3.6561 % (at most 2.2), 25.6 mV at u_part2 (561.6, 98.253)
+    PASS  mutants      2 of 2 items passed, 6168 s
+    PASS  drc          3 of 3 items passed, 9672 s
+            note: the deck ran on 612 of the die's 3060 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN ssu_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ==============  ==============
+Figure                          release_1_0     signoff_top6
+==============================  ==============  ==============
+Layout                          top_real19      top_real22
+Setup, func, SS                 +7.6 ps         +30.5 ps
+Setup, shift, SS                +264.8 ps       +169.8 ps
+Hold, FF                        +13.6 ps        +11.3 ps
+Worst slew, SS                  301.2 ps        303 ps
+Power at the workload           562.9 mW        562.1 mW
+Drop, one-node load             6.527% VDD      3.751% VDD
+Mutants (all, control)          29/30, 17/20    29/30, 17/20
+DRC windows, no marker          612 of 3060     612 of 3060
+==============================  ==============  ==============
+
+The record check is not applicable in a run that records, and
+``runs/signoff.csv`` holds this run's figures. The drop stays the one open
+item, with the analysis's one-node load. The project's drop check on this
+layout and this run's power reads the top's share at 1.395% on VDD and
+1.273% on VSS. Only the default window draw of DRC was run on this layout.
