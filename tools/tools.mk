@@ -16,6 +16,7 @@ SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
 # PNR_HOOKS holds the router's own settings, which stage scripts source.
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 export PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
+export PNR_TOP_HOOKS = $(ROOT)/tools/pnr_top_hooks.tcl
 
 # Equivalence of a layout netlist with the RTL
 # The caller gives the working folder, the top, the netlist, the synthesis
