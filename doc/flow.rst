@@ -121,14 +121,14 @@ The top builds its own rails and M5 to M7 straps in the spine and an M8 and M9 m
 Placement
 ---------
 
-Global placement runs at ``place_density`` (0.70 at the partition, 0.35 at the top, where the crossbar's wires crowd the middle of the spine). At the top the placer's congestion estimate is given the signal and clock layers of the router first, because without them it counts M8 and M9 as free signal layers and the power straps there move the placement. Cells with eight or more pins keep a free site on each side, because rows of them left knots of shorts that detailed routing could not open. Every switching port gets a buffer. ``scan_en`` is held low in functional mode, where repair would leave all its loads on one wire. It is released for one repair with the tester's driver to get a buffer tree. Repair then fixes design rules and setup to the 70 ps margin, and the cells are legalized. At the top the delay cells of synthesis are swapped for buffers, because the router reaches their input pin only against the M1 corner spacing, and the top repairs hold with buffers alone.
+Global placement runs at ``place_density`` (0.70 at the partition, 0.35 at the top, where the crossbar's wires crowd the middle of the spine). At the top the placer's congestion estimate is given the signal and clock layers of the router first, because without them it counts M8 and M9 as free signal layers and the power straps there move the placement. The top's port wires cross ``u_part1`` on M7, the only signal layer above the partition's obstruction, so at placement and at the clock tree every two-pin port net that runs mostly over the partition is estimated with the fitted M7 values instead of the mean signal values (``flow/top/port_wires.tcl``). The mean values priced a 197 um port wire at about three times the delay that it has once routed. After placement each clock gate whose registers stretch more than ``top_gate_span`` (100 um) along the spine gets a copy for each stretch of at most that length with at least 16 registers, placed among them and sharing the gate's clock, enable and test enable (``flow/top/gate_split.tcl``). The fabric port's FIFO entries follow their pins over 330 to 380 um of the spine, and with one gate an entry the tree builder hung each entry on one gated root whose first nets ran 200 um and more; routed, one such stage took 107 ps and put an entry 65 ps after the rest of the top. The split moves that distance into the ungated tree, which the tree builder balances: 43 gates get 60 copies. Cells with eight or more pins keep a free site on each side, because rows of them left knots of shorts that detailed routing could not open. Every switching port gets a buffer. ``scan_en`` is held low in functional mode, where repair would leave all its loads on one wire. It is released for one repair with the tester's driver to get a buffer tree. Repair then fixes design rules and setup to the 70 ps margin (at the top closing every end within its reach, as at the clock tree below), and the cells are legalized. At the top the delay cells of synthesis are swapped for buffers, because the router reaches their input pin only against the M1 corner spacing, and the top repairs hold with buffers alone.
 
 Clock tree
 ----------
 
 At the partition the register tree is built of SLVT ``BUFx12f`` stages from a ``BUFx16f`` root, with a skew bound of ``cts_max_skew`` (40 ps) and wires estimated on M5. The SRAM clock pins are taken off the clock before the tree is built, because the tree builder would put them on a tree of their own about 120 ps early. Each SRAM then hangs on the register tree by a branch of two buffers, at a point chosen so that its clock pin lands within ``cts_sram_window`` (8 ps) of the registers' median.
 
-At the top a trunk of SLVT ``BUFx16f`` buffers, one every ``top_trunk_step`` (130 um), climbs from the corner pin over ``u_part0`` on M7 and runs east along the middle of the spine, with an SLVT ``BUFx12f`` tap for each partition. The top's registers hang on the trunk so that they are clocked ``top_register_lead`` (15 ps) before the partitions' mean register, because a later top put thousands of hold buffers on the partition outputs. At both levels the port budgets are then timed against the built tree and setup and hold are repaired to the stage margins. The partition repairs both twice, since hold buffers on port paths take setup slack.
+At the top a trunk of SLVT ``BUFx16f`` buffers, one every ``top_trunk_step`` (130 um), climbs from the corner pin over ``u_part0`` on M7 and runs east along the middle of the spine, with an SLVT ``BUFx12f`` tap for each partition. The top's registers hang on the trunk so that they are clocked ``top_register_lead`` (15 ps) before the partitions' mean register, because a later top put thousands of hold buffers on the partition outputs. At both levels the port budgets are then timed against the built tree and setup and hold are repaired to the stage margins. At the top the repair is told to close every end within its reach (``tools/pnr_top_hooks.tcl``), because by default it stops at the worst end and left dozens of paths a few picoseconds under the 35 ps margin. Repair re-estimates the nets it changes with the mean values, so the top's port wires are priced again as M7 between setup and hold repair. The partition repairs both twice, since hold buffers on port paths take setup slack.
 
 Routing
 -------

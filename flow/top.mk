@@ -68,7 +68,7 @@ $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.sum $(TOP_NETLIST)
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/floorplan.tcl > floorplan.log 2>&1 || (rm -f $@; tail -20 floorplan.log; exit 1)
 
 # Placement with the top's scan chains
-$(TOP)/stamps/place.sum: flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TCL) FORCE
+$(TOP)/stamps/place.sum: flow/top/place.tcl flow/top/gate_split.tcl flow/top/port_wires.tcl tools/pnr_top_hooks.tcl flow/top/scan_stitch.tcl $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/place.odb: $(TOP)/stamps/place.sum $(TOP)/floorplan.odb
@@ -80,7 +80,7 @@ $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
 	  $(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/top/picture.tcl > picture.log 2>&1 || (rm -f $@; tail -20 picture.log; exit 1)
 
 # Clock trunk and register trees
-$(TOP)/stamps/cts.sum: flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_report.tcl flow/common/scan_order.tcl \
+$(TOP)/stamps/cts.sum: flow/top/cts.tcl flow/top/port_wires.tcl tools/pnr_top_hooks.tcl flow/top/clock_trunk.tcl flow/top/clock_report.tcl flow/common/scan_order.tcl \
   $(TOP_TCL) FORCE
 	$(stamp)
 

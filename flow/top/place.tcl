@@ -1,6 +1,10 @@
 # Top placement
 
 source $::env(FLOW_ROOT)/flow/common/open.tcl
+source $flow_dir/top/port_wires.tcl
+if {[info exists ::env(PNR_TOP_HOOKS)]} {
+  source $::env(PNR_TOP_HOOKS)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -45,6 +49,10 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 source $flow_dir/top/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 
+# Split the clock gates whose registers stretch along the spine
+source $flow_dir/top/gate_split.tcl
+split_clock_gates $top_gate_span
+
 # Repair design rules and setup with the stage margin
 # The router's own options reach the test controls too, which case analysis
 # holds and which scan_en takes to every flop and clock gate of the top.
@@ -53,6 +61,7 @@ if {[info exists tool_repair_args]} {
   set repair_args $tool_repair_args
 }
 estimate_parasitics -placement
+price_port_wires
 repair_design {*}$repair_args
 repair_timing -setup -setup_margin $place_setup_margin
 
@@ -63,6 +72,7 @@ check_placement -verbose
 
 # Report
 estimate_parasitics -placement
+price_port_wires
 source $flow_dir/common/report.tcl
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $results/$stage.hold.rpt
