@@ -463,7 +463,10 @@ Layer RC
 ``scripts/checks/rc_correlation.tcl`` opens the routed layout as the flow
 does, so the flow's own ``set_layer_rc`` and ``set_wire_rc`` apply. It sums
 wire and pin capacitance over all nets from the placement estimate, then
-extracts with the kit's OpenRCX rules and sums again. It compares the setup
+extracts with the kit's OpenRCX rules and sums again. At the top the
+estimate prices the port wires over ``u_part1`` with the M7 values, as the
+top's placement and clock tree stages do (``flow/top/port_wires.tcl``); the
+estimate file it writes holds the mean values alone. It compares the setup
 slack of the 100 worst endpoints under extraction with their slack under the
 estimate and lists each pair in ``build/checks/rc/<level>.slack.txt``.
 
@@ -527,9 +530,9 @@ Results on the present layouts
 
 The partition's figures come from the release run (``runs/release_1_0.rst``)
 on part_real16 (77,574 cells after synthesis, 99,807 after routing). The
-top's come from top_real22 (49,875 cells) with six copies of part_real16, as
-``make`` builds them (``runs/top_real21.rst``, ``runs/top_real22.rst``), and
-its drop from the power of signoff_top6. Figures are at SS unless the row
+top's come from top_real23 (47,438 cells) with six copies of part_real16, as
+``make`` builds them (``runs/top_real23.rst``), and its drop from the power
+of signoff_top7. Figures are at SS unless the row
 says otherwise.
 
 .. list-table::
@@ -542,46 +545,51 @@ says otherwise.
      - 8 chains, 25,149 flops, each chain's length and polarity as traced:
        PASS
      - 56 chains through the unit (1,138 to 3,144 flops), each as traced:
-       PASS in 75.3 min at 5.43 GB beside the sign-off run
+       PASS in 70.6 min at 5.44 GB beside the sign-off run
    * - Reset unknowns
      - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
        levels)
      - (same run)
    * - Flat timing, ``func``
      - setup +15.6 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
-     - setup +19.2 ps, hold +21.7 ps at SS and +10.1 ps at FF, every net
+     - setup +34.4 ps, hold +18.4 ps at SS and +9.9 ps at FF, every net
        annotated: PASS
    * - Flat timing, ``shift``
      - setup +4,587.2 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
-     - setup +140.5 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
+     - setup +216.6 ps, hold +18.4 ps at SS and +9.9 ps at FF: PASS
    * - Clock insertion
      - 235.2 to 275.9 ps, skew 40.7 ps: PASS
-     - 515.3 to 592.7 ps, skew 77.4 ps: PASS
+     - 514.7 to 582.1 ps, skew 67.4 ps: PASS
    * - Floorplan
      - SLVT 23.2%, every pin and macro in place: PASS
-     - die 671.76 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 27.6%:
+     - die 671.76 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 30.8%:
        PASS
    * - Layer RC
      - capacitance -1.46% (wire alone -2.98%), slack 31.7 ps apart at
        ``u_service.xb_req_in_ready``: FAIL
-     - capacitance -3.10% (wire alone -4.01%), slack 110.7 ps apart at
-       ``u_crossbar.g_source[2].u_rsp.hold_data[0]``: FAIL
+     - capacitance -4.54% (wire alone -5.94%), slack 69.8 ps apart at
+       ``g_control[5].u_control.ctl_weight[15]``: FAIL
    * - Stage margins
      - synthesis +105.1, placement +71.4, tree +47.6, routing +31.4, ECO
        +15.6 ps: PASS
-     - synthesis +115.9, routing +16.7 and ECO +19.0 ps met; placement
-       +66.3 and tree +14.6 ps: FAIL
+     - synthesis +115.9, placement +72.7, tree +42.2, routing +37.8, ECO
+       +42.1 ps: PASS
    * - Static drop of the unit
      - (the partition's own drop is the sign-off run's, 0.458%)
      - top's share 1.395% VDD (at u_part3's west edge), 1.273% VSS; whole
        unit 1.836% and 1.586%: PASS. With the partitions at zero 0.750% and
        0.753%
 
-The fitted layer RC brings the total capacitance within 1.5% and 3% of the
-extraction, but one wire value per micron cannot follow both the coupled
-short nets and the long lone wires, and the worst paths at both levels are
-port paths on such wires. The top's stage margins and the trials on them
-are in :doc:`stage_margins`. The drop check agreed with the sign-off
+The fitted layer RC brings the total capacitance within 1.5% and 4.6% of
+the extraction, but one wire value per micron cannot follow both the coupled
+short nets and the long lone wires, and the worst paths at both levels run
+on such wires: at the top the reset fan-out into the partition controls,
+where small buffers drive long wires, and the crossbar's hold registers
+behind the partition outputs. At the top the check prices the port wires
+over ``u_part1`` as M7, as the top's stages do; with the mean values their
+worst path, ``seq_start`` into ``u_sequencer.start_request``, reads 112.9
+ps apart. The stage margins and the trials on them are in
+:doc:`stage_margins`. The drop check agreed with the sign-off
 analysis where their load models agree (the top's cells alone on the
 release layout, 0.95% against 0.90%). On that layout, with each partition's
 power spread over its grid, the top's share on VDD was 2.603%, over its

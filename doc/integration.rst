@@ -117,23 +117,23 @@ The static drop limit of 3% a rail is shared between the levels, because their d
      - 547.9 mW
      - from the row above
    * - The top's own cells
-     - 14.3 mW
-     - signoff_top6
+     - 14.8 mW
+     - signoff_top7
    * - The unit
-     - 562.1 mW
-     - signoff_top6
+     - 562.7 mW
+     - signoff_top7
    * - Partition drop, share 0.8%
      - 0.458%
      - signoff_part4
    * - Top drop, share 2.2%, each partition loaded at one node
      - 3.75% VDD, 3.66% VSS
-     - signoff_top6
+     - signoff_top7
    * - Top drop, share 2.2%, each partition's power over its own grid
      - 1.395% VDD, 1.273% VSS; 0.750% and 0.753% with the partitions' power left out
-     - drop check on top_real22 with signoff_top6's power
+     - drop check on top_real23 with signoff_top7's power
    * - Whole unit, bumps to any node, limit 3%
      - 1.836% VDD, 1.586% VSS
-     - drop check on top_real22 with signoff_top6's power
+     - drop check on top_real23 with signoff_top7's power
 
 The partition stays well within its share. At the top, the sign-off analysis loads each partition's 130 mA at one node at the partition's centre, and the drop it reads there is 3.75% (6.53% before the M8 straps). The partition draws that current over its 35 M6 straps a net, which the top feeds from M9 through stacked vias at every crossing, so the project's drop check (``make check-ir-top``, :doc:`checks`) solves the whole unit's grid with each partition's power where its cells and SRAMs are. On the release layout it read the top's own cells alone as the analysis did (0.95% against 0.90%). With the M8 straps that tie the top's M9 straps together over the partitions, the unit drops 1.84% at most, and the top's part of it is 1.40% on VDD and 1.27% on VSS, within 80% of its 2.2% share. The sign-off item stays open in ``signoff/pending`` for the analysis's one-node load.
 

@@ -76,3 +76,4 @@ top_real21,ssu_top,final,19.2,0.0,10.5,0,0,8637.6,49875
 top_trial21,ssu_top,cts,4.9,0.0,15.0,,,8328.7,46718
 top_real22,ssu_top,final,19.0,0.0,10.5,0,0,8637.6,49875
 top_trial22,ssu_top,final,6.3,0.0,13.4,0,0,8871.5,50832
+top_real23,ssu_top,final,42.1,0.0,9.9,0,0,8781.6,47438

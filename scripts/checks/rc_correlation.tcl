@@ -88,7 +88,14 @@ puts [format "rc: wire values signal R %.4g C %.4g, clock R %.4g C %.4g per um" 
   $signal_resistance $signal_capacitance $clock_resistance $clock_capacitance]
 
 # Estimate from placement with the flow's layer RC
+# The top's stages price the port wires over u_part1 as M7, so the estimate
+# here does too. The written file holds the mean-value estimate only.
 estimate_parasitics -placement -spef_file $check_out/$level.estimate.spef
+set port_wires $::env(FLOW_ROOT)/flow/$level/port_wires.tcl
+if {[file exists $port_wires]} {
+  source $port_wires
+  price_port_wires
+}
 lassign [net_capacitance $corner] estimated_wire estimated_total
 set estimated_slacks [endpoint_slacks]
 set estimated_times [path_times $corner_name 5000]
