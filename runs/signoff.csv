@@ -20,12 +20,12 @@ ssu_top,core_area_um2,37483.4
 ssu_top,die_area_um2,301083
 ssu_top,excepted_endpoints,4123
 ssu_top,exceptions,18
-ssu_top,hold_slack_ns,0.008868
+ssu_top,hold_slack_ns,0.008866
 ssu_top,link_multiplier_cycles,432.4
 ssu_top,max_delays_ns,0.689
 ssu_top,period_ns,0.689
 ssu_top,power_mw,562.689
-ssu_top,setup_slack_ns,0.038068
+ssu_top,setup_slack_ns,0.038119
 ssu_top,synth_cells,28272
 ssu_top,timed_endpoints,55123
 ssu_top,wire_length_um,1.48572e+06

@@ -172,3 +172,34 @@ is the layout that mended them): a V0 cut inside an OAI21 of the fabric
 port, ``_36211_``, whose M1 pin the router reaches slightly off. The fix is
 the same move of the cell by one site in the second ECO round
 (``flow/top/eco_moves.tcl``).
+
+signoff_top8: the marker's cell moved
+-------------------------------------
+
+The second ECO round now moves ``_36211_`` by one site too
+(``flow/top/eco_moves.tcl``); its right neighbours, a flip-flop of the output
+FIFO and an OA211, moved one site with it. The first ECO round and the shift round reproduced
+top_real23's databases byte for byte, and the second round's figures are
+unchanged (setup +42.1, hold +9.9 ps, 47,438 cells, no router violation).
+The flat clock check (514.7 to 582.1 ps, skew 67.4 ps), flat timing (func
++34.4, shift +216.6 ps) and the stage margins read as before on the moved
+layout. signoff_top8 is ``signoff run signoff/ssu_top.toml -j 14 --record``
+on it, from 17:12 UTC:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 204 s
+    PASS  electrical   13 of 13 items passed, 1356 s
+    PASS  mutants      2 of 2 items passed, 1715 s
+    OPEN  ir           0 of 2 items passed, 2145 s
+    PASS  drc          3 of 3 items passed, 4037 s
+            note: the deck ran on 612 of the die's 3060 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN ssu_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+      rebuilt, faults, record
+
+Setup +38.1 ps at SS, hold +8.9 ps at FF, shift setup +249.8 ps,
+562.7 mW; no DRC marker in a judged rule on the default draw (612 of 3,060
+windows). The unit's scan shift traced the same 56 chains on the moved
+layout's netlists as on top_real23's (its chain file is equal byte for byte);
+its simulation was still running when this record was written.

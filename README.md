@@ -6,15 +6,15 @@ Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built
 
 Release 1.0 is the design as the release run rebuilt and judged it: `make signoff` from a fresh clone of commit `a6ef24b` into an empty build folder (`runs/release_1_0.rst`). The partition is **signed off**: SIGNOFF PASS with 29 checks passed. The top is **not signed off**: SIGNOFF OPEN with 29 checks passed, among them timing in both modes at every corner, slews, DRC, mutants and the levels check; the one open item is the static drop, which the command reads at 6.53% with each partition's power loaded at one node at its centre (a `tool:` row). The project's drop check, which loads each partition's power over its own grid, reads the top's share of the drop at 2.60% on VDD against 2.2% (the whole unit 2.81% against 3%), so the top's share is missed on VDD by that model too.
 
-After the release the top was rebuilt twice. top_real22 added M8 straps over the partitions that tie the top's M9 straps together, the placer's congestion estimate on the router's layers, and port cells moved above their pins (`runs/top_real21.rst`, `runs/top_real22.rst`); its sign-off run, signoff_top6, gave SIGNOFF OPEN with 28 checks passed and only the drop open. top_real23 splits the clock gates whose registers stretch along the spine, prices the port wires over u_part1 as M7 and lets the top's repair close every end within reach, and so meets every stage margin of the top with its clock at 582.1 ps through the hierarchy (`runs/top_real23.rst`). Its sign-off run, signoff_top7, gives SIGNOFF FAIL on one DRC marker (V0.M1.AUX.3 in one cell of the fabric port, the rule mended on top_real19 by moving the cell one site), with 27 checks passed and the drop open as before. The partition's figures come from the release run on part_real16 and the top's from top_real23 and signoff_top7 (records in `runs/`, table in `runs/runs.csv`), at commit `b4cb5de`. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
+After the release the top was rebuilt twice. top_real22 added M8 straps over the partitions that tie the top's M9 straps together, the placer's congestion estimate on the router's layers, and port cells moved above their pins (`runs/top_real21.rst`, `runs/top_real22.rst`); its sign-off run, signoff_top6, gave SIGNOFF OPEN with 28 checks passed and only the drop open. top_real23 splits the clock gates whose registers stretch along the spine, prices the port wires over u_part1 as M7 and lets the top's repair close every end within reach, and so meets every stage margin of the top with its clock at 582.1 ps through the hierarchy (`runs/top_real23.rst`). Its first sign-off run, signoff_top7, failed on one DRC marker (V0.M1.AUX.3 in one cell of the fabric port); the second ECO round now moves that cell one site, as it mended the rule on top_real19, and signoff_top8 gives SIGNOFF OPEN with 28 checks passed and only the drop open. The partition's figures come from the release run on part_real16 and the top's from top_real23 and signoff_top8 (records in `runs/`, table in `runs/runs.csv`). Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition setup, SS, extracted, sign-off | 0 ps or more | +25.2 ps | release_1_0 |
 | Partition hold, every corner, sign-off | 0 ps or more | +8.9 ps (FF) | release_1_0 |
-| Top setup, SS, extracted, sign-off | 0 ps or more | +38.1 ps | signoff_top7 |
-| Top hold, every corner, sign-off | 0 ps or more | +8.9 ps (FF) | signoff_top7 |
-| Top slew, every corner and mode, sign-off | at most 320 ps | 308.6 ps (SS), 0 pins over | signoff_top7 |
+| Top setup, SS, extracted, sign-off | 0 ps or more | +38.1 ps | signoff_top8 |
+| Top hold, every corner, sign-off | 0 ps or more | +8.9 ps (FF) | signoff_top8 |
+| Top slew, every corner and mode, sign-off | at most 320 ps | 308.6 ps (SS), 0 pins over | signoff_top8 |
 | Shift mode, both levels | met | met at both levels, the reset pins timed against their own clock | release_1_0 |
 | Throughput (cycles a link x multipliers) | at most 480 | 216.2 x 2 = 432 | bench `test=workload` |
 | MULTIPLIERS | 2 to 4, nearest 50,000 cells | 2 | engine synthesis |
@@ -30,7 +30,7 @@ After the release the top was rebuilt twice. top_real22 added M8 straps over the
 | Insertion through the hierarchy | at most 650 ps, skew at most 120 ps | 514.7 to 582.1 ps, skew 67.4 ps (67.9 ps to spare) | flat clock check on top_real23 |
 | Static IR drop, partition | at most 0.8% (aim 0.64%) | 0.458% | release_1_0 |
 | Static IR drop, top | at most 2.2% (aim 1.76%) | 1.395% VDD, 1.273% VSS with each partition's power over its grid (0.750% and 0.753% with the top's cells alone, on top_real22) | drop check on top_real23 with signoff_top7's power |
-| Static IR drop, top, sign-off analysis | at most 2.2% | 3.75% VDD, 3.66% VSS with each partition loaded at one node (a load model of the command, open) | signoff_top7 |
+| Static IR drop, top, sign-off analysis | at most 2.2% | 3.75% VDD, 3.66% VSS with each partition loaded at one node (a load model of the command, open) | signoff_top8 |
 | Static IR drop, whole unit | at most 3% | 1.836% VDD, 1.586% VSS | drop check on top_real23 |
 | Layer RC, total capacitance | within 5% | -1.46% partition, -4.54% top | RC check in release_1_0, on top_real23 |
 | Layer RC, worst 100 paths | within 15 ps | 31.7 ps partition, 69.8 ps top (missed) | same |
@@ -38,10 +38,10 @@ After the release the top was rebuilt twice. top_real22 added M8 straps over the
 | Flat timing of the unit | met in both modes | func +34.4 ps setup, +9.9 ps hold at FF; shift +216.6 ps | flat timing check on top_real23 |
 | Scan shift of the unit | every chain | 56 chains, 163,599 flops, PASS in 70.6 min at 5.4 GB | scan check on top_real23 |
 | Router DRC | none | 0 at both levels | part_real16, top_real23 |
-| Sign-off DRC | no marker | partition none in three draws (default, `--seed 1`, `--seed 2`, 88 of 440 windows each); top one V0.M1.AUX.3 marker in 612 of 3,060 windows (missed) | release_1_0 and `runs/drc_seeds.rst`, signoff_top7 |
+| Sign-off DRC | no marker | partition none in three draws (default, `--seed 1`, `--seed 2`, 88 of 440 windows each); top none in 612 of 3,060 windows, default draw only | release_1_0 and `runs/drc_seeds.rst`, signoff_top8 |
 | CI from an empty build | at most 180 min | 77.6 min, layouts equal to those signed off | `runs/ci_empty.rst` |
 | Testbench | every run passes | 15 of 15 partition, 16 of 16 top | release_1_0 |
-| Mutants | at least 85% of each draw | 27 of 30 and 20 of 20 partition; 29 of 30 and 17 of 20 top | release_1_0, signoff_top7 |
+| Mutants | at least 85% of each draw | 27 of 30 and 20 of 20 partition; 29 of 30 and 17 of 20 top | release_1_0, signoff_top8 |
 
 ## What is here
 
@@ -82,14 +82,13 @@ A stage is redone only when the content of its inputs changes. Each level's layo
 **RTL freeze** was declared at commit `90e80b2`. Two later RTL changes each have a reason from a report: the reset bypass selects became kept kit cells (`test_mux`), because flat timing found a merged OA222 that case analysis could not cut, and the x sources of the equivalence reference were removed, so that the partition is proved with the reference's x held strict.
 
 * Partition: SIGNOFF PASS, 29 checks (release_1_0, as signoff_part4 before it).
-* Top: SIGNOFF FAIL, 27 checks passed, one DRC marker and the static drop open (signoff_top7 on top_real23). signoff_top6 on top_real22 gave SIGNOFF OPEN with only the drop open. The command's analysis loads each partition at one node (3.75%); the project's drop check, with each partition's power over its grid, reads 1.395% on VDD and 1.273% on VSS against the top's 2.2% share.
+* Top: SIGNOFF OPEN, 28 checks passed, the static drop open (signoff_top8 on top_real23 with the ECO's cell move; signoff_top7 before the move failed on one DRC marker). The command's analysis loads each partition at one node (3.75%); the project's drop check, with each partition's power over its grid, reads 1.395% on VDD and 1.273% on VSS against the top's 2.2% share.
 * Project checks: the reset simulation, both scan shifts, clock insertion and skew, flat timing in both modes, floorplan and utilization, the drop check and the stage margins of both levels pass. The layer RC path correlation misses at both levels.
 
 Open items, the drop and the RC correlation with their figure and cause in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Top DRC | one V0.M1.AUX.3 marker at (522.59, 207.76) um in 612 of 3,060 windows | a V0 cut at the M1 pin of the OAI21 `_36211_`, which the router reaches slightly off; the second ECO round's cell move (`flow/top/eco_moves.tcl`) mended the same rule on top_real19 |
 | Top drop (`tool:` row) | the command's 3.75% loads each partition at one node; the drop check reads 1.395% VDD against 2.2% | the command's load model; the project's drop check stands in |
 | Layer RC path correlation | 31.7 ps partition, 69.8 ps top against 15 | one signal wire value per micron fits the short coupled nets and the long lone wires only on the mean; the top's worst path is the reset fan-out into the partition controls, where small buffers drive long wires |
 | Top DRC draws | only the default draw on top_real23 | not run yet: each draw takes about 75 minutes on ten cores; the partition has three clean draws |
@@ -101,4 +100,4 @@ No locked limit was found to misstate the requirements, so `signoff/pending` hol
 
 Tag `v1.0` marks this release. It contains the RTL of both levels, the constraints, the staged flow with its technology set-up and fitted layer RC, the project's checks, the sign-off configurations and the records in `runs/`, from which `make` rebuilds both levels' layouts exactly (`runs/release_1_0.rst`, `runs/ci_empty.rst`). `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and a manifest) and reads each back; on the top the port comparison of its Liberty differs on `core_rst_n` and `fabric_rst_n`, whose bound without clock latency a Liberty arc cannot hold, and `doc/integration.rst` tells you to time those pins on the netlist.
 
-Signed off: the partition (SIGNOFF PASS). Not signed off: the top, with the items above. The top's layout has changed since the tag (top_real23); `make` rebuilds it from the present commit, and its sign-off run is signoff_top7, not a release run from an empty build. The release bars (`signoff run ... --release`) were not run, because the top does not give SIGNOFF PASS.
+Signed off: the partition (SIGNOFF PASS). Not signed off: the top, with the items above. The top's layout has changed since the tag (top_real23); `make` rebuilds it from the present commit, and its sign-off run is signoff_top8, not a release run from an empty build. The release bars (`signoff run ... --release`) were not run, because the top does not give SIGNOFF PASS.
