@@ -202,4 +202,5 @@ Setup +38.1 ps at SS, hold +8.9 ps at FF, shift setup +249.8 ps,
 562.7 mW; no DRC marker in a judged rule on the default draw (612 of 3,060
 windows). The unit's scan shift traced the same 56 chains on the moved
 layout's netlists as on top_real23's (its chain file is equal byte for byte);
-its simulation was still running when this record was written.
+its simulation on the moved layout passed all 56 chains (69.9 min,
+5.44 GB, beside the sign-off run).
