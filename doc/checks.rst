@@ -545,7 +545,7 @@ says otherwise.
      - 8 chains, 25,149 flops, each chain's length and polarity as traced:
        PASS
      - 56 chains through the unit (1,138 to 3,144 flops), each as traced:
-       PASS in 70.6 min at 5.44 GB beside the sign-off run
+       PASS in 69.9 min at 5.44 GB beside the sign-off run
    * - Reset unknowns
      - 4,394 samples of 109 control bits, none unknown: PASS (RTL of both
        levels)

@@ -36,7 +36,7 @@ After the release the top was rebuilt twice. top_real22 added M8 straps over the
 | Layer RC, worst 100 paths | within 15 ps | 31.7 ps partition, 69.8 ps top (missed) | same |
 | Stage margins (70, 70, 35, 0 ps) | met | all met: partition +105.1, +71.4, +47.6, +31.4, +15.6; top +115.9, +72.7, +42.2, +37.8, +42.1 | stage margin check in release_1_0, on top_real23 |
 | Flat timing of the unit | met in both modes | func +34.4 ps setup, +9.9 ps hold at FF; shift +216.6 ps | flat timing check on top_real23 |
-| Scan shift of the unit | every chain | 56 chains, 163,599 flops, PASS in 70.6 min at 5.4 GB | scan check on top_real23 |
+| Scan shift of the unit | every chain | 56 chains, 163,599 flops, PASS in 69.9 min at 5.4 GB | scan check on top_real23 (final, after the ECO move) |
 | Router DRC | none | 0 at both levels | part_real16, top_real23 |
 | Sign-off DRC | no marker | partition none in three draws (default, `--seed 1`, `--seed 2`, 88 of 440 windows each); top none in 612 of 3,060 windows, default draw only | release_1_0 and `runs/drc_seeds.rst`, signoff_top8 |
 | CI from an empty build | at most 180 min | 77.6 min, layouts equal to those signed off | `runs/ci_empty.rst` |
