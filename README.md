@@ -6,7 +6,7 @@ Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built
 
 Release 1.0 is the design as the release run rebuilt and judged it: `make signoff` from a fresh clone of commit `a6ef24b` into an empty build folder (`runs/release_1_0.rst`). The partition is **signed off**: SIGNOFF PASS with 29 checks passed. The top is **not signed off**: SIGNOFF OPEN with 29 checks passed, among them timing in both modes at every corner, slews, DRC, mutants and the levels check; the one open item is the static drop, which the command reads at 6.53% with each partition's power loaded at one node at its centre (a `tool:` row). The project's drop check, which loads each partition's power over its own grid, reads the top's share of the drop at 2.60% on VDD against 2.2% (the whole unit 2.81% against 3%), so the top's share is missed on VDD by that model too.
 
-After the release the top was rebuilt twice. top_real22 added M8 straps over the partitions that tie the top's M9 straps together, the placer's congestion estimate on the router's layers, and port cells moved above their pins (`runs/top_real21.rst`, `runs/top_real22.rst`); its sign-off run, signoff_top6, gave SIGNOFF OPEN with 28 checks passed and only the drop open. top_real23 splits the clock gates whose registers stretch along the spine, prices the port wires over u_part1 as M7 and lets the top's repair close every end within reach, and so meets every stage margin of the top with its clock at 582.1 ps through the hierarchy (`runs/top_real23.rst`). Its first sign-off run, signoff_top7, failed on one DRC marker (V0.M1.AUX.3 in one cell of the fabric port); the second ECO round now moves that cell one site, as it mended the rule on top_real19, and signoff_top8 gives SIGNOFF OPEN with 28 checks passed and only the drop open. The partition's figures come from the release run on part_real16 and the top's from top_real23 and signoff_top8 (records in `runs/`, table in `runs/runs.csv`). Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
+After the release the top was rebuilt twice. top_real22 added M8 straps over the partitions that tie the top's M9 straps together, the placer's congestion estimate on the router's layers, and port cells moved above their pins (`runs/top_real21.rst`, `runs/top_real22.rst`); its sign-off run, signoff_top6, gave SIGNOFF OPEN with 28 checks passed and only the drop open. top_real23 splits the clock gates whose registers stretch along the spine, prices the port wires over u_part1 as M7 and lets the top's repair close every end within reach, and so meets every stage margin of the top with its clock at 582.1 ps through the hierarchy (`runs/top_real23.rst`). Its first sign-off run, signoff_top7, failed on one DRC marker (V0.M1.AUX.3 in one cell of the fabric port); the second ECO round now moves that cell one site, as it mended the rule on top_real19, and signoff_top8 gives SIGNOFF OPEN with 28 checks passed and only the drop open. The partition's figures come from the release run on part_real16 (commit `a6ef24b`) and the top's from top_real23 and signoff_top8 (commit `61e5e89`; records in `runs/`, table in `runs/runs.csv`). Later commits change no layout: `make top-final` from commit `ea72106` into an empty build folder gave every stage figure of both levels again, and the top's two further DRC draws ran on that rebuild (`runs/drc_seeds.rst`). Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ After the release the top was rebuilt twice. top_real22 added M8 straps over the
 | Flat timing of the unit | met in both modes | func +34.4 ps setup, +9.9 ps hold at FF; shift +216.6 ps | flat timing check on top_real23 |
 | Scan shift of the unit | every chain | 56 chains, 163,599 flops, PASS in 69.9 min at 5.4 GB | scan check on top_real23 (final, after the ECO move) |
 | Router DRC | none | 0 at both levels | part_real16, top_real23 |
-| Sign-off DRC | no marker | partition none in three draws (default, `--seed 1`, `--seed 2`, 88 of 440 windows each); top none in 612 of 3,060 windows, default draw only | release_1_0 and `runs/drc_seeds.rst`, signoff_top8 |
+| Sign-off DRC | no marker | partition none in three draws (default, `--seed 1`, `--seed 2`, 88 of 440 windows each); top none in three draws (default, `--seed 1`, `--seed 2`, 612 of 3,060 windows each) | release_1_0, signoff_top8 and `runs/drc_seeds.rst` |
 | CI from an empty build | at most 180 min | 77.6 min, layouts equal to those signed off | `runs/ci_empty.rst` |
 | Testbench | every run passes | 15 of 15 partition, 16 of 16 top | release_1_0 |
 | Mutants | at least 85% of each draw | 27 of 30 and 20 of 20 partition; 29 of 30 and 17 of 20 top | release_1_0, signoff_top8 |
@@ -91,7 +91,6 @@ Open items, the drop and the RC correlation with their figure and cause in `sign
 |---|---|---|
 | Top drop (`tool:` row) | the command's 3.75% loads each partition at one node; the drop check reads 1.395% VDD against 2.2% | the command's load model; the project's drop check stands in |
 | Layer RC path correlation | 31.7 ps partition, 69.8 ps top against 15 | one signal wire value per micron fits the short coupled nets and the long lone wires only on the mean; the top's worst path is the reset fan-out into the partition controls, where small buffers drive long wires |
-| Top DRC draws | only the default draw on top_real23 | not run yet: each draw takes about 75 minutes on ten cores; the partition has three clean draws |
 | Crosstalk on the reset ports | the routed ECO's repair warns of up to 0.75 of the supply on `core_rst_n` | no limit judges crosstalk and the flow repairs none; the two reset port wires run about 210 um over u_part1 before their port buffers (`runs/top_real23.rst`) |
 
 No locked limit was found to misstate the requirements, so `signoff/pending` holds no such row.
