@@ -91,6 +91,7 @@ Open items, the drop and the RC correlation with their figure and cause in `sign
 |---|---|---|
 | Top drop (`tool:` row) | the command's 3.75% loads each partition at one node; the drop check reads 1.395% VDD against 2.2% | the command's load model; the project's drop check stands in |
 | Layer RC path correlation | 31.7 ps partition, 69.8 ps top against 15 | one signal wire value per micron fits the short coupled nets and the long lone wires only on the mean; the top's worst path is the reset fan-out into the partition controls, where small buffers drive long wires |
+| Surviving mutants | partition 3 of 30 (15, 28, 30); top 1 of 30 and 3 of 20 (19, 90, 98, 109) | no test catches them yet, and none is proved equivalent. Partition: 15, the port queue's count constant (the port waits one cycle more after a full queue drains, which the interface allows); 28, the request port's reset stuck at 1 (the top resets its crossbar on the same edge); 30, the reset bypass's test mode stuck at 0 (the internal reset starts one edge late in test mode, within the 16 ns reset). Top: 19, the partition control's busy reset; 90, a microprogram staging enable; 109, the CORDIC run flag, each argued to change no output (`runs/signoff_top2.rst`); 98, the pair queue's tail kept on a pop, a real miss that needs partition 1's response register to wait four cycles with a second response queued, which the bench's fabric side cannot steer. The same survivors came out of the test command's run on commit `eb0ea87` |
 | Crosstalk on the reset ports | the routed ECO's repair warns of up to 0.75 of the supply on `core_rst_n` | no limit judges crosstalk and the flow repairs none; the two reset port wires run about 210 um over u_part1 before their port buffers (`runs/top_real23.rst`) |
 
 No locked limit was found to misstate the requirements, so `signoff/pending` holds no such row.
