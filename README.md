@@ -39,7 +39,7 @@ After the release the top was rebuilt twice. top_real22 added M8 straps over the
 | Scan shift of the unit | every chain | 56 chains, 163,599 flops, PASS in 69.9 min at 5.4 GB | scan check on top_real23 (final, after the ECO move) |
 | Router DRC | none | 0 at both levels | part_real16, top_real23 |
 | Sign-off DRC | no marker | partition none in three draws (default, `--seed 1`, `--seed 2`, 88 of 440 windows each); top none in three draws (default, `--seed 1`, `--seed 2`, 612 of 3,060 windows each) | release_1_0, signoff_top8 and `runs/drc_seeds.rst` |
-| CI from an empty build | at most 180 min | 77.6 min, layouts equal to those signed off | `runs/ci_empty.rst` |
+| CI from an empty build | at most 180 min | 102.2 min on commit `eb0ea87` (136.9 min beside two DRC draws), layouts equal to those signed off | `runs/ci_empty.rst` |
 | Testbench | every run passes | 15 of 15 partition, 16 of 16 top | release_1_0 |
 | Mutants | at least 85% of each draw | 27 of 30 and 20 of 20 partition; 29 of 30 and 17 of 20 top | release_1_0, signoff_top8 |
 
