@@ -204,3 +204,26 @@ windows). The unit's scan shift traced the same 56 chains on the moved
 layout's netlists as on top_real23's (its chain file is equal byte for byte);
 its simulation on the moved layout passed all 56 chains (69.9 min,
 5.44 GB, beside the sign-off run).
+
+Drop analysis again, on the rebuilt layout
+------------------------------------------
+
+On the layout rebuilt from an empty build (``runs/drc_seeds.rst``), the
+drop row was tried again as ``signoff run signoff/ssu_top.toml --only
+power,ir -j 4`` after a power run of the partition alone (91.31 mW, as in
+the release run):
+
+::
+
+    PASS  power        4 of 4 items passed, 1200 s
+    PASS  ir           2 of 2 items passed, 1906 s
+            note: nothing fails under the pending row ssu_top:ir:drop/* in signoff 1.6d: remove the row if its fault is mended
+    figures: power_mw=14.831
+
+The run loaded no power in the partitions (macro power 0 mW, 14.83 mW in
+all against signoff_top8's 562.7 mW): without the partition's full run in
+the build folder, its own run's power is not taken. Its 1.04% on VDD (at
+a leaf clock buffer of the spine) and 0.92% on VSS are the top's cells
+alone, as signoff_top2 read 0.90%, and decide nothing about the row, which
+stays open. A full run of the partition (about three hours here) before
+the top's run is what the retry needs.
