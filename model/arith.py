@@ -380,7 +380,7 @@ def coefficients(c1_sum, trace3):
 def smear_link(total, own, rho):
     """Rows 0 and 1 of exp(iQ) U for one link from its staple sum."""
     scaled = [[(sat(rnd(total[i][j][0], 2)), sat(rnd(total[i][j][1], 2))) for j in range(3)] for i in range(3)]
-    omega = [[entry([(scaled[i][k], conj(own[j][k])) for k in range(3)], 14) for j in range(3)] for i in range(3)]
+    omega = [[entry([(conj(scaled[k][i]), conj(own[j][k])) for k in range(3)], 14) for j in range(3)] for i in range(3)]
     q = q_matrix(omega, rho)
     square = q_squared(q)
     c1_sum = square[0][0][0] + square[1][1][0] + square[2][2][0]
@@ -412,7 +412,7 @@ def site_details(links, rho):
     details = []
     for d in range(4):
         scaled = [[(sat(rnd(sums[d][i][j][0], 2)), sat(rnd(sums[d][i][j][1], 2))) for j in range(3)] for i in range(3)]
-        omega = [[entry([(scaled[i][k], conj(own[d][j][k])) for k in range(3)], 14) for j in range(3)] for i in range(3)]
+        omega = [[entry([(conj(scaled[k][i]), conj(own[d][j][k])) for k in range(3)], 14) for j in range(3)] for i in range(3)]
         q = q_matrix(omega, rho)
         square = q_squared(q)
         c1_sum = square[0][0][0] + square[1][1][0] + square[2][2][0]

@@ -169,7 +169,7 @@ def build_site():
             row = []
             for j in range(3):
                 key = graph.value()
-                terms = [(total[i][k], own[j][k], 0, 1, 0) for k in range(3)]
+                terms = [(total[k][i], own[j][k], 1, 1, 0) for k in range(3)]
                 graph.add(Entry(terms, 14, dest=key, label=f"O{mu}[{i}{j}]"))
                 row.append(key)
             omega.append(row)

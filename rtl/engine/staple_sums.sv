@@ -12,42 +12,42 @@ module staple_sums (
   output logic [31:0] sums [36]
 );
 
-  // Parts are kept to 18 bits while staples are added; the last addition rounds the sum to
+  // Parts are kept to 19 bits while staples are added; the last addition rounds the sum to
   // Q3.12 in place, and readers take the low 16 bits.
-  logic signed [17:0] stored_re [64];
-  logic signed [17:0] stored_im [64];
+  logic signed [18:0] stored_re [64];
+  logic signed [18:0] stored_im [64];
   logic pending_valid;
   logic [5:0] pending_index;
   logic pending_last;
-  logic signed [17:0] pending_re;
-  logic signed [17:0] pending_im;
-  logic signed [17:0] base_re;
-  logic signed [17:0] base_im;
-  logic signed [17:0] final_re;
-  logic signed [17:0] final_im;
+  logic signed [18:0] pending_re;
+  logic signed [18:0] pending_im;
+  logic signed [18:0] base_re;
+  logic signed [18:0] base_im;
+  logic signed [18:0] final_re;
+  logic signed [18:0] final_im;
 
-  function automatic logic signed [17:0] quarter(input logic signed [17:0] value);
-    logic signed [17:0] rounded;
-    rounded = (value + 18'sd2) >>> 2;
-    if (rounded > 18'sd32767) begin
-      return 18'sd32767;
+  function automatic logic signed [18:0] quarter(input logic signed [18:0] value);
+    logic signed [18:0] rounded;
+    rounded = (value + 19'sd2) >>> 2;
+    if (rounded > 19'sd32767) begin
+      return 19'sd32767;
     end
-    if (rounded < -18'sd32768) begin
-      return -18'sd32768;
+    if (rounded < -19'sd32768) begin
+      return -19'sd32768;
     end
     return rounded;
   endfunction
 
   // add the staple entry
   // An index past the last entry reads zero
-  assign base_re = add_first ? 18'sd0 : stored_re[add_index];
-  assign base_im = add_first ? 18'sd0 : stored_im[add_index];
+  assign base_re = add_first ? 19'sd0 : stored_re[add_index];
+  assign base_im = add_first ? 19'sd0 : stored_im[add_index];
 
   always_ff @(posedge clk) begin
     pending_index <= add_index;
     pending_last <= add_last;
-    pending_re <= base_re + 18'(signed'(add_value[15:0]));
-    pending_im <= base_im + 18'(signed'(add_value[31:16]));
+    pending_re <= base_re + 19'(signed'(add_value[15:0]));
+    pending_im <= base_im + 19'(signed'(add_value[31:16]));
   end
 
   always_ff @(posedge clk) begin
@@ -72,8 +72,8 @@ module staple_sums (
       .gated_clk(word_clock)
     );
 
-    logic signed [17:0] re_q;
-    logic signed [17:0] im_q;
+    logic signed [18:0] re_q;
+    logic signed [18:0] im_q;
 
     always_ff @(posedge word_clock) begin
       re_q <= final_re;
