@@ -6,7 +6,7 @@ You see the unit at two levels. The top, ``ssu_top``, is what the chip connects 
 Top ports
 ---------
 
-A transfer on a valid/ready port happens at a rising edge of its clock at which valid and ready are both high. ``fab_in_ready`` and ``fab_out_valid`` come straight from ``fabric_clk`` flip-flops, so neither depends on the other side in the same cycle.
+A transfer on a valid/ready port happens at a rising edge of its clock at which valid and ready are both high. ``fab_in_ready`` and ``fab_out_valid`` come straight from ``fabric_clk`` flip-flops, so neither depends on the other side in the same cycle. The fabric may withdraw an offered packet before it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +456,7 @@ The unit relies on the fabric for the following:
 6. It sends no configuration packet while a committed set is pending, and only complete sets.
 7. It sends only site addresses that are valid for the applied extents.
 8. When a run changes the extents, it sends the link loads of that run only after the ``seq_start`` that applies the new set. Loads taken earlier count against the old geometry.
+9. It sends the first link load of a reload to a partition only after every ``PKT_HALO_RSP`` for that partition's links of the old field has been taken.
 
 Requests that meet
 ------------------
@@ -510,7 +511,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
 Resets
 ------
 
-Each reset pin is asynchronous and active low. Its minimum low time is 16 ns, for ``core_rst_n`` and ``fabric_rst_n`` alike, alone or together. That is 23 core cycles and 16 fabric cycles, which covers the synchronizers, the registered partition reset and the handshake of each clock-crossing FIFO with room to spare.
+Each reset pin is asynchronous and active low. Its minimum low time is 16 ns, for ``core_rst_n`` and ``fabric_rst_n`` alike, alone or together. That is 23 core cycles and 16 fabric cycles, which covers the synchronizers, the registered partition reset and the handshake of each clock-crossing FIFO with room to spare. The two clocks may have any ratio. At other periods the minimum is 23 ``core_clk`` cycles and 16 ``fabric_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +522,7 @@ Each reset pin is asynchronous and active low. Its minimum low time is 16 ns, fo
    * - ``core_rst_n`` alone
      - Resets the core logic of the top (configuration, decoder, barrier, crossbar, sequencer interface) and, through ``part_rst_n``, every partition, whose banks are then unloaded. Both sides of both FIFOs are cleared, and packets in them are lost. ``seq_busy``, ``seq_error`` and ``seq_sweep_done`` are 0. An offered ``fab_out`` packet is held until the fabric takes it.
    * - ``fabric_rst_n`` alone
-     - Resets the fabric-side registers, so an offered ``fab_out`` packet is withdrawn. Both FIFOs are cleared. The core domain is reset as by ``core_rst_n``, and after that ``seq_error`` is 1. A new ``seq_start`` and a full reload are needed.
+     - Resets the fabric-side registers, so an offered ``fab_out`` packet is withdrawn. Both FIFOs are cleared. The core domain is reset as by ``core_rst_n``, and after that ``seq_error`` is 1. Status bits 4 and 5 keep their values. A new ``seq_start`` and a full reload are needed.
    * - Both
      - As both rows together. Afterwards ``seq_error`` follows the pin released last: 1 for ``fabric_rst_n`` and 0 for ``core_rst_n``. If the two rise within two core cycles of each other, either value is correct.
 
@@ -554,7 +555,7 @@ Every port of ``ssu_part`` is registered inside the partition, and all of them s
    * - ``part_rst_n``
      - in
      - 1
-     - Synchronous reset, active low, registered in the top.
+     - Synchronous reset, active low, registered in the top. Low for at least 23 ``core_clk`` cycles.
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 each
@@ -606,11 +607,11 @@ Every port of ``ssu_part`` is registered inside the partition, and all of them s
    * - ``ctl_loaded``
      - out
      - 1
-     - 4 x sites link loads have been taken since reset or the last ``ctl_start``. Cleared by ``ctl_start``.
+     - 4 x sites link loads have been taken since reset or the last ``ctl_start`` that started a sweep. Cleared by a ``ctl_start`` that starts a sweep.
    * - ``ctl_done``
      - out
      - 1
-     - Since the last ``ctl_start``, every link of the sub-lattice has been smeared and has left on ``xb_wb_out``. Cleared by ``ctl_start`` and reset.
+     - Since the last ``ctl_start``, every link of the sub-lattice has been smeared and has left on ``xb_wb_out``. Cleared by a ``ctl_start`` that starts a sweep, and by reset.
    * - ``ctl_busy``
      - out
      - 1

@@ -3,7 +3,7 @@ Partition
 
 The partition ``ssu_part`` smears the links of one sub-lattice. It holds the field in eight link banks, gathers the 44 operand links of each site from the banks and from halo links of other sub-lattices, passes them to the engine ``smear_engine`` (see :doc:`engine`) and sends the smeared links out through a write-back FIFO. While it does this it answers the halo requests of other partitions and of the fabric from its banks. Its ports are listed in :doc:`interface`.
 
-``MULTIPLIERS`` is a parameter of ``ssu_part`` with a default of 4, and it is passed to the engine unchanged.
+``MULTIPLIERS`` is a parameter of ``ssu_part`` with a default of 2, and it is passed to the engine unchanged.
 
 Units
 -----
@@ -105,7 +105,7 @@ Link loads and the served window
 
 Every transfer on ``xb_in`` with ``load`` = 1 writes both macros of the direction's bank at the site address and increments the load count, which saturates at 1,024. ``ctl_loaded`` is high while the count is at least 4 x sites of the current extents (64 to 1,024), and ``ctl_start`` clears the count.
 
-Loads are counted, not matched to links. A repeated load of one link stores the later value and counts a second time, so ``ctl_loaded`` can rise while another link is still missing. A load that arrives during a sweep is written and counted as well, and sets ``ctl_status`` bit 2. The top drops such loads, so the partition does not guard its banks against them.
+Loads are counted, not matched to links. A repeated load of one link stores the later value and counts a second time, so ``ctl_loaded`` can rise while another link is still missing. A load that arrives during a sweep is written and counted as well, and sets ``ctl_status`` bit 2. A load in the cycle of the ``ctl_start`` that starts a sweep is written but not counted, and sets no status bit. The top drops such loads, so the partition does not guard its banks against them.
 
 The partition answers ``xb_req_in`` while its field is complete. That window opens when ``ctl_loaded`` rises and closes at the first link load taken while ``ctl_loaded`` and ``ctl_busy`` are both low, which is the first load of the next reload. A stray load during a sweep leaves the window open, so that the neighbours can finish their sweep. The window therefore spans the sweep, in which ``ctl_loaded`` is already low again. Requests that arrive outside the window are held in the request queue, and ``xb_req_in_ready`` falls once the queue is full, so the crossbar holds the rest. ``ctl_status`` bit 5 shows a held request.
 

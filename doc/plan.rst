@@ -165,7 +165,7 @@ The specification limits the product of ``cycles_per_link`` and ``MULTIPLIERS`` 
 Sizing
 ------
 
-``MULTIPLIERS`` is a parameter of ``ssu_part`` with a default of 4 and an accepted range of 2 to 4. The top never overrides it. Its value is set from the first synthesis of the partition and recorded in :doc:`engine`.
+``MULTIPLIERS`` is a parameter of ``ssu_part`` with a default of 2 and an accepted range of 2 to 4. The top never overrides it. Its value is set from the first synthesis of the partition and recorded in :doc:`engine`.
 
 The first estimate was 50,000 cells a partition. Synthesis at ``MULTIPLIERS`` = 2 gives about 77,600, because the engine's operand store and microprogram decode are larger than planned: the engine alone synthesizes to about 72,200 cells, and the banks, fetch, halo, write-back and sweep logic take the rest. Layout adds taps, clock buffers, hold buffers and repair buffers. The table gives the planned size from the layouts that went to sign-off (part_real16 and top_real18).
 
@@ -376,7 +376,7 @@ Modes, scan and resets
 
 There are two modes, ``func`` and ``shift``, in that order. In ``shift`` ``scan_mode`` is held at 1 and both clocks run at 10 ns, with 4.0 ns budgets at the scan ports. Chains never cross between clock domains. Each partition has 8 chains with their own ports. The top has 6 chains on ``core_clk`` and 2 on ``fabric_clk``, numbered in the ``scan_in`` table of :doc:`interface`. The RTL ties every ``scan_out`` bit to 0, and the flow inserts and stitches the chains by location.
 
-Each domain has its own asynchronous active-low reset pin. Each pin passes through a two-stage synchronizer in its own clock, with asynchronous assertion and release at the second edge, and every other flip-flop resets synchronously, because the kit has no scan flip-flop with an asynchronous reset. The top registers the synchronized core reset and distributes it as ``part_rst_n``. Each side of each clock-crossing FIFO has its own synchronizer, cleared by either pin, whose output gates ``fab_in_ready``, ``fab_out_valid`` and every push and pop at once.
+Each domain has its own asynchronous active-low reset pin. Each pin passes through a two-stage synchronizer in its own clock, with asynchronous assertion and release at the second edge, and every other flip-flop resets synchronously, because the kit has no scan flip-flop with an asynchronous reset. The top registers the synchronized core reset and distributes it as ``part_rst_n``. Each side of each clock-crossing FIFO has its own synchronizer, cleared by either pin, whose output gates ``fab_in_ready`` and every push and pop. The output register behind ``fab_out_valid`` is reset by ``fabric_rst_n`` alone.
 
 A core reset alone clears the core domain and unloads the banks. A fabric reset alone clears the fabric side and aborts the core domain as a core reset does, and leaves ``seq_error`` set, so the fabric must reload and start again. Either pin must be held low for at least 16 ns. The full effects and the port behaviour during and after each reset are given in :doc:`interface`.
 

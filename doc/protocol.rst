@@ -173,9 +173,10 @@ partition was to answer ``xb_req_in`` only while ``ctl_loaded`` is 1, and
 held, no site receives its halo links, and the unit stops (found after 484
 states). The
 barrier needs ``ctl_loaded`` cleared by ``ctl_start``, so the two meanings
-must be split. The decision is that the partition answers ``xb_req_in``
-whenever a request is presented, and the top orders fabric requests behind
-link loads as described next.
+must be split. The decision is that the partition serves ``xb_req_in`` in a
+window of its own, from ``ctl_loaded`` rising until the first link load of
+the next reload, and the top orders fabric requests behind link loads as
+described next.
 
 **A fabric request can pass the link loads in the top.** After sweep-done 1
 the fabric sends the four link loads and then, as its rule allows, a halo
@@ -189,10 +190,9 @@ decision is that the top holds the fabric request queue of partition *p*
 from the time the decoder takes a link load for *p* until *p* reports
 ``ctl_loaded`` (or ``ctl_start`` is sent), and holds it from reset until the
 first load completes. Because the decoder handles ``fab_in`` in order, every
-request that the fabric sends after a load is held. The partition then needs
-no hold of its own. An earlier version of the model kept one from the first
-link load to ``ctl_loaded``, and removing it left the result and the state
-count unchanged.
+request that the fabric sends after a load is held. The model has no hold in
+the partition, and the result does not depend on one. The RTL keeps the
+partition's served window as well, and holds requests outside it.
 
 **Sweep-done must count the smeared packets.** With the barrier waiting
 only for ``ctl_done`` of both partitions, the last smeared link can still sit
@@ -340,6 +340,10 @@ two sweeps, so the message model stays under two minutes. They leave out:
 * more than one outstanding request from the second unit to a partition.
   The fabric's request credit (4 a partition, modelled as 2) is checked by
   an assertion that this traffic never reaches.
+* the partition's served window. In the models the partition answers
+  ``xb_req_in`` at any time. The RTL holds requests from the first link load
+  of a reload until ``ctl_loaded`` rises, and shows them in ``ctl_status``
+  bit 5.
 * the load counter and ``ctl_loaded`` in the pipeline model. The counter is
   written only by ``xb_in`` and cleared only by ``ctl_start``, which the
   barrier sends only while no link load is in flight, so it has no window
@@ -350,7 +354,8 @@ Changes to the interface
 
 The model's decisions change two rules of the partition and top interface:
 
-* The partition answers ``xb_req_in`` at any time. It no longer holds
-  requests while ``ctl_loaded`` is 0.
+* The partition answers ``xb_req_in`` from ``ctl_loaded`` rising until the
+  first link load of the next reload, so its window spans the sweep in which
+  ``ctl_loaded`` is already 0 again. It holds requests outside that window.
 * The top holds the fabric's halo requests to partition *p* from reset, and
   from each decoded PKT_LINK_LOAD for *p*, until *p* reports ``ctl_loaded``.

@@ -105,8 +105,8 @@ The decode register takes a packet from the input FIFO whenever it is empty or i
      - Into the partition's request queue, then to its ``xb_req_in`` with requester 6 and the fabric's tag in the slot field.
    * - ``PKT_CFG_GLOBAL``, ``PKT_CFG_OWNERS``, ``PKT_CFG_COMMIT``
      - To the configuration decoder.
-   * - Any other kind, or a partition field above 5
-     - Dropped, and ``seq_status`` bit 5 is set.
+   * - Any other kind, or a link load or halo packet with a partition field above 5
+     - Dropped, and ``seq_status`` bit 5 is set. An owners packet with a partition field above 5 is dropped by the configuration decoder and sets bit 4.
 
 The packet encoder offers ``PKT_SMEARED``, ``PKT_HALO_REQ``, ``PKT_HALO_RSP`` and ``PKT_SWEEP_DONE`` to one round-robin arbiter, whose winner is written straight into the output FIFO. The FIFO entries are the register stage. A packet leaves the output FIFO into the output register, which holds it with ``fab_out_valid`` until the fabric takes it.
 
@@ -166,10 +166,10 @@ Sequencer port
      - A sweep is running or its sweep-done packet is waiting for the output FIFO.
    * - 4
      - Configuration dropped
-     - A configuration packet or commit was dropped. Sticky.
+     - A configuration packet or commit was dropped, an owners packet with a partition field above 5 among them. Sticky.
    * - 5
      - Packet dropped
-     - A link load outside the reload phase, a packet of an unknown kind or a partition field above 5 was dropped. Sticky.
+     - A link load outside the reload phase, a packet of an unknown kind, or a link load or halo packet with a partition field above 5 was dropped. Sticky.
    * - 6
      - Fabric reset
      - ``fabric_rst_n`` reset the core domain. Sticky.
@@ -193,7 +193,7 @@ Each pin is synchronized by ``reset_sync`` in every clock that it reaches. The c
    * - ``core_rst_n``
      - Resets the core logic and the partitions, and clears both sides of both FIFOs. The sticky error causes are cleared. A packet offered on ``fab_out`` stays until the fabric takes it.
    * - ``fabric_rst_n``
-     - Clears both FIFOs and the output register, and resets the core logic and the partitions as ``core_rst_n`` does. Status bit 6 and ``seq_error`` are set while it is low and stay set.
+     - Clears both FIFOs and the output register, and resets the core logic and the partitions as ``core_rst_n`` does. Status bit 6 and ``seq_error`` are set while it is low and stay set. Status bits 4 and 5 keep their values.
    * - Both
      - Both effects. The core reset clears status bit 6 while ``core_rst_n`` is low, so ``seq_error`` is 1 afterwards only if ``fabric_rst_n`` rises last.
 
