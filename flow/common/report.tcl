@@ -167,6 +167,7 @@ proc stage_report {stage {margin 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set active 0
   set slvt 0
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -176,6 +177,12 @@ proc stage_report {stage {margin 0}} {
     }
     incr cells
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+
+    # Leave well taps out of the Vt share, since they have no transistors
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr active
     if {[string match *$kit_slvt_suffix [$master getName]]} {
       incr slvt
     }
@@ -192,11 +199,11 @@ proc stage_report {stage {margin 0}} {
   }
   set figures [list \
     stage $stage cells $cells cell_area_um2 [format %.1f $cell_area] \
-    slvt_share [format %.4f [expr {$cells ? double($slvt) / $cells : 0}]] \
+    transistor_cells $active slvt_share [format %.4f [expr {$active ? double($slvt) / $active : 0}]] \
     setup_wns_ps [format %.1f $setup_wns] setup_tns_ps [format %.1f $setup_tns] \
     hold_wns_ps [format %.1f $hold_wns] \
     setup_margin_ps $margin margin_met [expr {$setup_wns >= $margin ? "yes" : "no"}] \
-    slvt_within_cap [expr {$cells && double($slvt) / $cells <= $slvt_cap ? "yes" : "no"}]]
+    slvt_within_cap [expr {$active && double($slvt) / $active <= $slvt_cap ? "yes" : "no"}]]
 
   # Add the checks that the stage has reached
   if {[info exists ::sdc_unmatched]} {

@@ -14,11 +14,12 @@ SOUTH_ROW = ["u_part0", "u_part1", "u_part2"]
 NORTH_ROW = ["u_part3", "u_part4", "u_part5"]
 
 
-def slvt_share(design, suffix, blocks):
+def slvt_share(design, suffix, blocks, tap):
     cells = 0
     slvt = 0
     for master, _ in design["components"].values():
-        if master in blocks or master.startswith(FILL_PREFIXES):
+        # Leave out well taps with fill and decap, since they have no transistors
+        if master in blocks or master.startswith(FILL_PREFIXES) or master == tap:
             continue
         cells += 1
         slvt += master.endswith(suffix)
@@ -67,9 +68,9 @@ def main():
     blocks = set(tech["kit_macro_masters"].split()) | {"ssu_part"}
 
     # Count SLVT cells
-    cells, slvt = slvt_share(design, tech["kit_slvt_suffix"], blocks)
+    cells, slvt = slvt_share(design, tech["kit_slvt_suffix"], blocks, tech["kit_tap_cell"])
     share = slvt / cells if cells else 1.0
-    print(f"floorplan: {slvt} of {cells} cells are SLVT ({100 * share:.1f}%, at most {100 * slvt_cap:.0f}%)")
+    print(f"floorplan: {slvt} of {cells} cells with transistors are SLVT ({100 * share:.1f}%, at most {100 * slvt_cap:.0f}%)")
     if not cells:
         fail("the layout has no cells")
     elif share > slvt_cap:
