@@ -96,7 +96,7 @@ $(PART)/eco2.odb: $(PART)/stamps/eco.sum $(PART)/eco.odb
 	  $(PNR_RUN) $(ROOT)/flow/common/eco.tcl > eco2.log 2>&1 || (tail -20 eco2.log; exit 1)
 
 # Fill, GDS and views
-$(PART)/stamps/final.sum: flow/common/final.tcl flow/common/views.tcl $(COMMON_TCL) FORCE
+$(PART)/stamps/final.sum: flow/common/final.tcl $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(PART)/final.odb: $(PART)/stamps/final.sum $(PART)/eco2.odb
