@@ -29,7 +29,7 @@ module link_input
   logic valid_q;
   in_tag_t tag_q;
   logic [LINK_BITS-1:0] link_q;
-  logic [3:0] in_clk;
+  logic in_clk;
   logic write_clk;
 
   // port registers
@@ -49,24 +49,16 @@ module link_input
     end
   end
 
-  // input register, one clock gate a quarter of the link
-  // Each gate clocks about 50 flip-flops, so its own subtree stays shallow and
-  // the gate sees its clock late enough for an enable straight from the port.
-  always_ff @(posedge in_clk[0]) begin
+  clock_gate u_in_gate (
+    .clk(clk),
+    .enable(xb_in_valid),
+    .test_enable(scan_en),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     tag_q <= xb_in_tag;
-  end
-
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_in
-    clock_gate u_in_gate (
-      .clk(clk),
-      .enable(xb_in_valid),
-      .test_enable(scan_en),
-      .gated_clk(in_clk[quarter])
-    );
-
-    always_ff @(posedge in_clk[quarter]) begin
-      link_q[quarter*LINK_BITS/4 +: LINK_BITS/4] <= xb_in_link[quarter*LINK_BITS/4 +: LINK_BITS/4];
-    end
+    link_q <= xb_in_link;
   end
 
   // Take every transfer: a response writes its reserved halo slot and a load
