@@ -66,8 +66,10 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# Both reset pins reach only reset synchronizers and the gate that joins them for the FIFO sides. They have no clock, so
-# their wire to every synchronizer is bounded to one core period and their hold check, which has no launch edge, is dropped.
+# Both reset pins reach only reset synchronizers and the gates that join them
+# ahead of the FIFO sides' and the core's synchronizers. They have no clock, so
+# their wire to every synchronizer is bounded to one core period and their hold
+# check, which has no launch edge, is dropped.
 set_max_delay 689 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 

@@ -22,6 +22,7 @@ there while only the check's own lines reach the terminal.
    make checks-part        # every check on the partition
    make checks-top         # every check on the top with its six partitions
    make check-xprop        # four-state reset simulation of the RTL
+   make check-reset-data   # reset synchronizer outputs used as data, on the RTL
    make check-margins      # both levels, table in build/checks/margins.txt
 
 The checks use four threads (``CHECK_THREADS``). The simulator is reached
@@ -69,6 +70,12 @@ Limits
    * - Reset unknowns
      - ``check-xprop``
      - no control output unknown after the reset pins rise
+   * - Reset as data
+     - ``check-reset-data``
+     - with ``scan_mode`` and ``scan_en`` at 0, no reset pin or synchronizer
+       output reaches a D input through logic, an enable, a clock, a
+       clock-gate enable or a chip output, and the self-test's faulty port
+       fails with its three paths
    * - Flat timing
      - ``check-timing-part``, ``check-timing-top``
      - setup slack at SS and hold slack at SS and FF not negative, in the

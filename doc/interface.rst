@@ -6,7 +6,7 @@ You see the unit at two levels. The top, ``ssu_top``, is what the chip connects 
 Top ports
 ---------
 
-A transfer on a valid/ready port happens at a rising edge of its clock at which valid and ready are both high. ``fab_in_ready`` and ``fab_out_valid`` come straight from ``fabric_clk`` flip-flops, so neither depends on the other side in the same cycle. The fabric may withdraw an offered packet before it is taken.
+A transfer on a valid/ready port happens at a rising edge of its clock at which valid and ready are both high. ``fab_in_ready`` and ``fab_out_valid`` come from ``fabric_clk`` flip-flops through one gate, so neither depends on the other side in the same cycle. The fabric may withdraw an offered packet before it is taken.
 
 .. list-table::
    :header-rows: 1

@@ -39,7 +39,7 @@ Units
      - Registered ``part_rst_n``, ``ctl_part_id``, ``ctl_extent``, ``ctl_weight`` and ``ctl_start`` toward the partition, and registered ``ctl_loaded``, ``ctl_done``, ``ctl_busy`` and ``ctl_status`` back from it.
    * - Resets
      - ``core_reset``
-     - Synchronizers for both pins in ``core_clk`` and registered copies of the core reset for each group of units.
+     - Synchronizers in ``core_clk`` for each pin and for the AND of both, and registered copies of the core reset for each group of units.
 
 Registers that load rarely (FIFO entries, queue entries, configuration, and the wide data registers of the crossbar) are clocked through ``clock_gate``. The synthesis of the top alone, with the partitions as black boxes, gives 27,796 cells (top_real12).
 
@@ -87,7 +87,7 @@ Link loads and halo responses for one partition share its data-in channel. They 
 Fabric port
 -----------
 
-``fab_in_data`` is taken into the input register when ``fab_in_valid`` and ``fab_in_ready`` are both high at a ``fabric_clk`` edge, and written into the input FIFO at the next edge. ``fab_in_ready`` is a register that is high only when the FIFO is certain to have room two edges later, as seen from the write side. A packet takes about six fabric cycles from the input register until the write side sees its entry free again: one in the input register, two to three for the write pointer to cross, and about three for the read pointer to cross back. Eight entries cover that loop, so with the core side taking one packet each core cycle the port runs at full rate.
+``fab_in_data`` is taken into the input register when ``fab_in_valid`` and ``fab_in_ready`` are both high at a ``fabric_clk`` edge, and written into the input FIFO at the next edge. ``fab_in_ready`` is a register that is high only when the FIFO is certain to have room two edges later, as seen from the write side, gated by the write side's registered reset flag. A packet takes about six fabric cycles from the input register until the write side sees its entry free again: one in the input register, two to three for the write pointer to cross, and about three for the read pointer to cross back. Eight entries cover that loop, so with the core side taking one packet each core cycle the port runs at full rate.
 
 The decode register takes a packet from the input FIFO whenever it is empty or its packet is finished in that cycle. A link load or halo response is finished when the data-in channel of its partition takes it, a fabric halo request when its queue has room, and every other packet in one cycle.
 
@@ -182,7 +182,9 @@ The sticky bits are cleared by ``core_rst_n`` and by an accepted ``seq_start``. 
 Resets
 ------
 
-Each pin is synchronized by ``reset_sync`` in every clock that it reaches. The core logic is reset by both pins, through a synchronizer of each pin in ``core_clk`` and registered copies of their AND for each group of units. ``part_rst_n`` is a registered copy of the same AND in each ``partition_control``, so the partitions and the top's core logic enter and leave reset at the same edge. Each FIFO side has its own synchronizer of the AND of both pins. The output register of the fabric port has a synchronizer of ``fabric_rst_n`` alone. With ``scan_mode`` at 1 every synchronizer output and every registered copy follows its pins.
+Each pin is synchronized by ``reset_sync`` in every clock that it reaches. The core logic is reset by both pins, through a synchronizer of their AND in ``core_clk`` and registered copies of its output for each group of units. ``part_rst_n`` is a registered copy of the same output in each ``partition_control``, so the partitions and the top's core logic leave reset at the same edge. A synchronizer of each pin alone drives the error and abort flags of the sequencer port. Each FIFO side has its own synchronizer of the AND of both pins. The output register of the fabric port has a synchronizer of ``fabric_rst_n`` alone. With ``scan_mode`` at 1 every synchronizer output and every registered copy follows its pins.
+
+A synchronizer output falls asynchronously, so it is never used as data. Each one goes straight into registers of its own clock (the registered copies, or the flag of a FIFO side or of the output register), and all logic, clock gates and ports use those registers. A gate between a synchronizer and two registers could let them see the reset at different edges. The project's reset-as-data check traces this on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +199,9 @@ Each pin is synchronized by ``reset_sync`` in every clock that it reaches. The c
    * - Both
      - Both effects. The core reset clears status bit 6 while ``core_rst_n`` is low, so ``seq_error`` is 1 afterwards only if ``fabric_rst_n`` rises last.
 
-On the fabric side the synchronized reset lowers ``fab_in_ready`` at the first edge after it is seen, and the FIFO pointers, the input register and the output register are reset one edge later. A packet taken at that first edge completes its handshake and is then discarded with the rest of the FIFO, so it is never written in part. Each core-side FIFO side works in the same way, one edge behind its own synchronizer.
+On the fabric side the first edge after the synchronizer output falls clears the side's flag, and ``fab_in_ready``, the AND of its register and that flag, falls with it. The FIFO pointers, the input register and the output register are reset one edge later. A packet taken at that first edge completes its handshake and is then discarded with the rest of the FIFO, so it is never written in part. Each core-side FIFO side works in the same way, one edge behind its own synchronizer.
+
+The read side of the output FIFO can still pop at the edge that clears its flag. A packet that enters the output register at the edge that clears that flag or the output register's own flag was in the FIFO when the pin fell, so ``fab_out_valid`` hides it from then on and the register drops it at the next edge. A packet already offered stays offered, and no packet is offered twice. The FIFO entries have no reset, because a word that the read side takes in its last edge before the reset must not be cleared under it by the write side. Only the pointers are reset.
 
 The minimum low time of each pin is 16 ns, alone or together. The longest chain that the low time must cover is the FIFO handshake: a pointer is reset two edges after its side sees the reset, and the other side must see that pointer through two synchronizer stages before it leaves reset. That takes at most 2 fabric cycles and 3 core cycles, about 4.1 ns. The 16 ns minimum (23 core cycles, 16 fabric cycles) leaves ample room and gives every synchronous flip-flop at least 23 edges in reset.
 

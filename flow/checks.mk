@@ -33,9 +33,10 @@ FLAT_ENV = FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS) PART_NETLIST=$(PART_FINAL_NETLI
 .PHONY: checks checks-part checks-top check-xprop check-scan-part check-scan-top check-clock-part check-clock-top \
   check-timing-part check-timing-top check-timing-part-func check-timing-part-shift check-timing-top-func \
   check-timing-top-shift check-rc-part check-rc-top rc-fit-part rc-fit-top \
-  check-floorplan-part check-floorplan-top check-margins check-margins-part check-margins-top check-ir-top
+  check-floorplan-part check-floorplan-top check-margins check-margins-part check-margins-top check-ir-top \
+  check-reset-data
 
-checks: checks-part checks-top check-xprop
+checks: checks-part checks-top check-xprop check-reset-data
 checks-part: check-scan-part check-clock-part check-timing-part check-rc-part check-floorplan-part check-margins-part
 checks-top: check-scan-top check-clock-top check-timing-top check-rc-top check-floorplan-top check-margins-top check-ir-top
 
@@ -56,6 +57,13 @@ SIM_NETLIST_CHECK = $(if $(SIM_NETLIST_RUN),$(SIM_NETLIST_RUN),$(error SIM_NETLI
 check-xprop:
 	SIM_RUN='$(SIM_CHECK)' python3 scripts/checks/xprop_reset.py --rtl rtl/common rtl/memory rtl/engine rtl/part rtl/top \
 	  --models $(SRAM_MODELS) --testbench tests/xprop/xprop_tb.sv --work $(CHECKS)/xprop
+
+# Reset synchronizer outputs used as data
+check-reset-data:
+	python3 scripts/checks/reset_data.py --self-test --rtl rtl/common rtl/memory rtl/engine rtl/part rtl/top \
+	  --top ssu_top --blackbox ssu_part --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  --macros fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib \
+	  --reset-pins core_rst_n fabric_rst_n --work $(CHECKS)/reset_data
 
 # Scan shift through every chain
 check-scan-part:

@@ -5,7 +5,7 @@ CI_OUT := $(BUILD)/signoff/ci
 
 .PHONY: ci ci-model ci-function ci-function-part ci-function-top ci-flow
 
-ci: ci-model ci-function ci-flow
+ci: ci-model check-reset-data ci-function ci-flow
 	@echo "ci: every step passed"
 
 # Models, generated cases and design descriptions

@@ -63,7 +63,7 @@ reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer of th
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n", "u_fabric_port.u_in_fifo.read_active"]
-reason = "the reset pins, asynchronous by the specification, and the input FIFO's read-side active flag reach only reset synchronizers (asynchronous assertion, synchronous release) and a two-stage synchronizer"
+reason = "the reset pins, asynchronous by the specification, reach only the asynchronous clears of reset synchronizers with scan_mode at 0, and with scan_mode at 1 the bypass selects pass them on as data timed by the tester. Every synchronizer output falls asynchronously and goes straight into registers of its own clock, never into logic or a clock gate, as the project's reset-as-data check shows on the RTL. The input FIFO's read-side active flag is one of those registers, in core_clk, and reaches fabric_clk through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

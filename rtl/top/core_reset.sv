@@ -21,7 +21,7 @@ module core_reset #(
   logic error_reset_q;
   logic abort_q;
 
-  // Synchronize both pins into the core clock
+  // Synchronize each pin into the core clock
   reset_sync u_core_sync (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -36,9 +36,18 @@ module core_reset #(
     .sync_rst_n(fabric_sync_n)
   );
 
-  // A fabric reset aborts the core logic like a core reset
-  assign source_rst_n = core_sync_n & fabric_sync_n;
+  // Join the pins ahead of a synchronizer of their own
+  // A fabric reset aborts the core logic like a core reset. An AND of the two
+  // synchronizers above would put a gate between their asynchronous outputs
+  // and the registered copies.
   assign pin_rst_n = core_rst_n & fabric_rst_n;
+
+  reset_sync u_source_sync (
+    .clk(clk),
+    .rst_n(pin_rst_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(source_rst_n)
+  );
 
   // Register the resets before they fan out, one copy for each group of units
   always_ff @(posedge clk) begin

@@ -13,11 +13,11 @@ module crossing_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic write_ready,
   output logic [ADDRESS_BITS:0] write_count,
-  output logic write_reset_n,
   output logic write_active,
   output logic write_peer_active,
 
   input  logic read_clk,
+  output logic read_active,
   output logic read_valid,
   input  logic read_ready,
   output logic [WIDTH-1:0] read_data
@@ -32,11 +32,11 @@ module crossing_fifo #(
   logic [POINTER_BITS-1:0] write_gray_synced;
   logic [POINTER_BITS-1:0] read_gray_in_write;
   logic [POINTER_BITS-1:0] read_binary_in_write;
+  logic write_reset_n;
   logic write_full;
   logic push;
 
   logic read_reset_n;
-  logic read_active;
   logic [POINTER_BITS-1:0] read_binary;
   logic [POINTER_BITS-1:0] read_binary_next;
   logic [POINTER_BITS-1:0] read_gray;
@@ -60,9 +60,10 @@ module crossing_fifo #(
     .sync_rst_n(read_reset_n)
   );
 
-  // The pointers follow the synchronized reset one edge late. The port
-  // handshake sees the reset first, so a transfer taken on that edge is
-  // either finished or discarded as a whole.
+  // Register each side's reset
+  // A synchronizer output falls asynchronously, so only these flags read it.
+  // Every handshake, pointer and clock gate uses the flags, which change only
+  // at an edge of their own clock.
   always_ff @(posedge write_clk) begin
     write_active <= write_reset_n;
   end
@@ -98,34 +99,30 @@ module crossing_fifo #(
   assign write_count = write_binary - read_binary_in_write;
 
   // Storage, one clock gate per entry
+  // The entries have no reset. The read side can still pop at the edge that
+  // registers its reset, and a word cleared under it by the write side would
+  // reach the reader torn.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
     logic [WIDTH-1:0] entry_data;
 
     clock_gate u_gate (
       .clk(write_clk),
-      .enable((push && (write_binary[ADDRESS_BITS-1:0] == entry)) || !write_active),
+      .enable(push && (write_binary[ADDRESS_BITS-1:0] == entry)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!write_active) begin
-        entry_data <= '0;
-      end else begin
-        entry_data <= write_data;
-      end
+      entry_data <= write_data;
     end
 
     assign storage[entry] = entry_data;
   end
 
   // Read pointer
-  // Stop popping from the edge on which the reset is first seen, not one
-  // edge later, so the output register never takes a packet from a FIFO
-  // that is being cleared.
   assign read_empty = read_gray == write_gray_synced;
-  assign read_valid = read_active & read_reset_n & ~read_empty;
+  assign read_valid = read_active & ~read_empty;
   assign pop = read_valid & read_ready;
   assign read_binary_next = read_binary + 1'b1;
   assign read_data = storage[read_binary[ADDRESS_BITS-1:0]];
