@@ -3,8 +3,9 @@
 module engine_tb;
 
   parameter int MULTIPLIERS = 4;
+  // array sizes; a vector set may hold fewer sites (+count=N)
   localparam int SITES = 20;
-  localparam int GROUPS = 6;
+  localparam int GROUPS = 8;
   localparam int STEADY = 8;
   localparam int WATCHDOG = 200000;
 
@@ -28,7 +29,10 @@ module engine_tb;
   logic [191:0] links [SITES*44];
   logic [191:0] expected [SITES*4];
   logic [31:0] sites [SITES];
+  string links_file;
+  string sites_file;
   string expected_file;
+  int site_count;
   int seed;
   int passed;
   int failed;
@@ -110,7 +114,7 @@ module engine_tb;
       result_ready <= $urandom_range(4, 0) != 0;
     end
     if (result_valid && result_ready) begin
-      if (received >= SITES * 4) begin
+      if (received >= site_count * 4) begin
         $display("BENCH FAIL result %0d beyond the last site", received);
         failed <= failed + 1;
       end else if ((result_link === expected[received]) && (result_site === sites[received/4][7:0])
@@ -122,29 +126,44 @@ module engine_tb;
         $display("  got      %048x", result_link);
         $display("  expected %048x", expected[received]);
       end
-      if (received == 4 * (SITES - STEADY) + 3) begin
+      if (received == 4 * (site_count - STEADY) + 3) begin
         first_result_cycle <= cycle;
       end
       last_result_cycle <= cycle;
       received <= received + 1;
       if (received % 4 == 3) begin
-        $display("site %0d of %0d checked at cycle %0d", received / 4 + 1, SITES, cycle);
+        $display("site %0d of %0d checked at cycle %0d", received / 4 + 1, site_count, cycle);
       end
     end
   end
 
   initial begin
+    // a vector set is three files and its site count, the main set by default
+    if (!$value$plusargs("links=%s", links_file)) begin
+      links_file = "tests/cases/engine/links.hex";
+    end
+    if (!$value$plusargs("sites=%s", sites_file)) begin
+      sites_file = "tests/cases/engine/sites.hex";
+    end
     if (!$value$plusargs("expected=%s", expected_file)) begin
       expected_file = "tests/cases/engine/expected.hex";
+    end
+    if (!$value$plusargs("count=%d", site_count)) begin
+      site_count = SITES;
+    end
+    if (site_count < 1 || site_count > SITES) begin
+      $display("BENCH FAIL site count %0d outside 1 to %0d", site_count, SITES);
+      $finish;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
-    $readmemh("tests/cases/engine/links.hex", links);
-    $readmemh("tests/cases/engine/sites.hex", sites);
-    $readmemh(expected_file, expected);
-    $display("engine bench: %0d multipliers, %0d sites, expected results from %s", MULTIPLIERS, SITES, expected_file);
+    $readmemh(links_file, links, 0, 44 * site_count - 1);
+    $readmemh(sites_file, sites, 0, site_count - 1);
+    $readmemh(expected_file, expected, 0, 4 * site_count - 1);
+    $display("engine bench: %0d multipliers, %0d sites from %s, expected results from %s", MULTIPLIERS, site_count,
+             links_file, expected_file);
     passed = 0;
     failed = 0;
     received = 0;
@@ -163,7 +182,7 @@ module engine_tb;
     // sites of one weight back to back, the weight changes only while the engine is idle
     for (int group = 0; group < GROUPS; group++) begin
       group_sites = 0;
-      for (int index = 0; index < SITES; index++) begin
+      for (int index = 0; index < site_count; index++) begin
         if (sites[index][31:24] == 8'(group)) begin
           if (group_sites == 0) begin
             while (!idle) begin
@@ -182,7 +201,7 @@ module engine_tb;
         end
       end
     end
-    while (received < SITES * 4) begin
+    while (received < site_count * 4) begin
       @(negedge clk);
     end
     // the engine finishes the period in which the last result left
@@ -193,9 +212,12 @@ module engine_tb;
       $display("engine not idle after the last result");
       failed = failed + 1;
     end
-    $display("FIGURE cycles_per_site %0d", (last_result_cycle - first_result_cycle) / (STEADY - 1));
+    // the figure needs the last group's eight sites back to back, which only the main set has
+    if (site_count > STEADY) begin
+      $display("FIGURE cycles_per_site %0d", (last_result_cycle - first_result_cycle) / (STEADY - 1));
+    end
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0 && passed == SITES * 4) begin
+    if (failed == 0 && passed == site_count * 4) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -8,9 +8,28 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
-BUILD = os.path.join(ROOT, "build", "engine")
+# the build folder: --build, else ENGINE_BUILD, else build/engine
+BUILD = os.environ.get("ENGINE_BUILD") or os.path.join(ROOT, "build", "engine")
 FILES = os.path.join(ROOT, "tests", "engine", "engine_tb.f")
-CORRUPTED = "tests/cases/engine/expected_corrupted.hex"
+CASES = "tests/cases/engine"
+
+# vector sets: file prefix, expected file and whether the run must pass. The corrupted run has
+# one bit of one result wrong and must fail; constant is the field A with results from the
+# definition; saturated has every part 0x7FFF or 0x8000 and arbitrary 192-bit links.
+SETS = {
+    "vectors": ("", "expected.hex", True),
+    "corrupted": ("", "expected_corrupted.hex", False),
+    "constant": ("constant_", "constant_expected.hex", True),
+    "saturated": ("saturated_", "saturated_expected.hex", True),
+}
+
+
+def set_plusargs(name):
+    prefix, expected, _ = SETS[name]
+    sites = os.path.join(CASES, prefix + "sites.hex")
+    with open(os.path.join(ROOT, sites)) as handle:
+        count = sum(1 for line in handle if line.strip() and not line.startswith("//"))
+    return [f"+links={CASES}/{prefix}links.hex", f"+sites={sites}", f"+expected={CASES}/{expected}", f"+count={count}"]
 
 
 def run(command, log):
@@ -51,8 +70,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--multipliers", default="2,3,4")
     parser.add_argument("--simulators", default="verilator,four-state")
+    parser.add_argument("--sets", default=",".join(SETS), help="vector sets, of " + ", ".join(SETS))
+    parser.add_argument("--build", help="build folder (default $ENGINE_BUILD or build/engine)")
     arguments = parser.parse_args()
+    global BUILD
+    if arguments.build:
+        BUILD = os.path.abspath(arguments.build)
+    for name in arguments.sets.split(","):
+        if name not in SETS:
+            parser.error(f"unknown vector set {name}")
     os.makedirs(BUILD, exist_ok=True)
+    print(f"building in {BUILD}", flush=True)
     passed = 0
     failed = 0
     for value in arguments.multipliers.split(","):
@@ -73,16 +101,22 @@ def main():
                 def launch(plusargs, log, multipliers=multipliers):
                     return simulator(multipliers, plusargs, log)
 
-            # the real run must pass and the run against a corrupted vector must fail
-            for name, plusargs, want in (("vectors", ["+seed=3"], True),
-                                         ("corrupted", [f"+expected={CORRUPTED}"], False)):
+            # the real runs must pass and the run against a corrupted vector must fail
+            for name in arguments.sets.split(","):
+                want = SETS[name][2]
+                plusargs = set_plusargs(name) + (["+seed=3"] if name == "vectors" else [])
                 log = os.path.join(BUILD, f"{tool}_m{multipliers}_{name}.log")
                 print(f"running {tool}, {multipliers} multipliers, {name}", flush=True)
                 _, text = launch(plusargs, log)
                 ok, cycles = verdict(text)
                 if ok == want:
                     passed += 1
-                    note = f"{cycles} cycles a site" if want else "failed as it must"
+                    if not want:
+                        note = "failed as it must"
+                    elif cycles != "-":
+                        note = f"{cycles} cycles a site"
+                    else:
+                        note = "every result exact"
                     print(f"  pass: {note} ({log})", flush=True)
                 else:
                     failed += 1
