@@ -80,7 +80,8 @@ $(PART)/route.odb: $(PART)/stamps/route.sum $(PART)/cts.odb
 	  $(PNR_RUN) $(ROOT)/flow/common/route.tcl > route.log 2>&1 || (tail -20 route.log; exit 1)
 
 # Routed ECO: repair on the extraction, route again what changed
-$(PART)/stamps/eco.sum: flow/common/eco.tcl flow/part/eco_moves.tcl $(COMMON_TCL) FORCE
+$(PART)/stamps/eco.sum: flow/common/eco.tcl flow/common/eco_slew.tcl flow/part/eco_moves.tcl $(wildcard flow/part/eco_last.tcl) \
+  $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(PART)/eco.odb: $(PART)/stamps/eco.sum $(PART)/route.odb

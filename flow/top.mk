@@ -97,7 +97,8 @@ $(TOP)/route.odb: $(TOP)/stamps/route.sum $(TOP)/cts.odb
 	  $(TOP_PNR_RUN) $(ROOT)/flow/top/route.tcl > route.log 2>&1 || (rm -f $@; tail -20 route.log; exit 1)
 
 # Routed ECO: repair on the extraction, route again what changed
-$(TOP)/stamps/eco.sum: flow/common/eco.tcl flow/top/eco_moves.tcl flow/top/eco_slew.tcl flow/top/port_buffers.tcl $(TOP_TCL) FORCE
+$(TOP)/stamps/eco.sum: flow/common/eco.tcl flow/common/eco_slew.tcl flow/top/eco_moves.tcl flow/top/eco_slew.tcl \
+  flow/top/port_buffers.tcl $(wildcard flow/top/eco_last.tcl flow/top/vt_return.tcl) $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/eco.odb: $(TOP)/stamps/eco.sum $(TOP)/route.odb

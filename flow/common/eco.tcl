@@ -204,9 +204,12 @@ if {$repair} {
   if {$first_round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin {*}$repair_args
   }
-  # The top's second round repairs slews again, with the test inputs free
-  if {$level eq "top" && $stage eq "eco2"} {
-    source $flow_dir/top/eco_slew.tcl
+  # The last round repairs slews again, with the test inputs free
+  if {$stage eq "eco2"} {
+    source $flow_dir/common/eco_slew.tcl
+    if {$level eq "top"} {
+      source $flow_dir/top/eco_slew.tcl
+    }
   }
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -308,6 +311,11 @@ if {[catch {extract_parasitics -ext_model_file $kit_rcx_rules} message]} {
   foreach corner $stage_corners {
     read_spef -corner $corner $results/$stage.spef
   }
+}
+
+# Finish the last round with the level's own steps
+if {$stage eq "eco2" && [file exists $flow_dir/$level/eco_last.tcl]} {
+  source $flow_dir/$level/eco_last.tcl
 }
 source $flow_dir/common/report.tcl
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt
