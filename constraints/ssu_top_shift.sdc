@@ -14,8 +14,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# The tester holds shift enabled and every internal reset on its pin for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds every internal reset on its pin for the whole mode. scan_en
+# is left free, as at the partition, because the tester lowers it for each
+# capture between shifts: its paths to every scan flop, clock gate and
+# partition are timed below.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
@@ -56,20 +58,21 @@ set_input_delay {*}$core_side -min 0 [get_ports seq_start]
 set_output_delay {*}$core_side -max 4000 [get_ports {seq_sweep_done seq_busy seq_error seq_status[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {seq_sweep_done seq_busy seq_error seq_status[*]}]
 
-# Resets
-# The tester drives both resets in step with the shift clocks, and with scan_mode set they reach the registers of
-# both domains directly, so each is timed against both clocks.
-set resets [get_ports {core_rst_n fabric_rst_n}]
-set_input_delay {*}$core_side -max 4000 $resets
-set_input_delay {*}$core_side -min 0 $resets
-set_input_delay {*}$fabric_side -max 4000 -add_delay $resets
-set_input_delay {*}$fabric_side -min 0 -add_delay $resets
+# Resets and scan enable
+# The tester drives both resets and scan_en in step with the shift clocks. With scan_mode set the resets reach the
+# registers of both domains directly, and scan_en reaches every scan flop and clock gate of both, so each pin is timed
+# against both clocks.
+set both_domains [get_ports {core_rst_n fabric_rst_n scan_en}]
+set_input_delay {*}$core_side -max 4000 $both_domains
+set_input_delay {*}$core_side -min 0 $both_domains
+set_input_delay {*}$fabric_side -max 4000 -add_delay $both_domains
+set_input_delay {*}$fabric_side -min 0 -add_delay $both_domains
 # The tester drives both clocks from one edge, and each budget counts from
 # its own clock's mean register arrival. A pin's budget on one clock against
 # a register of the other compares two references of that one edge, about
 # 250 ps apart at SS, so hold is checked only against the register's own clock.
-set_false_path -hold -from [get_clocks fabric_clk] -through $resets -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $resets -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -through $both_domains -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $both_domains -to [get_clocks fabric_clk]
 
 # Clock-domain crossings
 # core_clk and fabric_clk stay asynchronous in this mode. Every path from a register of one to a register of the other

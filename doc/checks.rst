@@ -24,6 +24,7 @@ there while only the check's own lines reach the terminal.
    make check-xprop        # four-state reset simulation of the RTL
    make check-reset-data   # reset synchronizer outputs used as data, on the RTL
    make check-margins      # both levels, table in build/checks/margins.txt
+   make check-scan-enable-top  # scan_en timed in shift at the top
 
 The checks use four threads (``CHECK_THREADS``). The simulator is reached
 through ``SIM_RUN`` and the router through ``PNR_RUN``, both set in
@@ -87,7 +88,7 @@ Limits
    * - Floorplan
      - ``check-floorplan-part``, ``check-floorplan-top``
      - partition utilization 62% (within 4 points), channels at most 12 um,
-       SLVT at most 32% of cells at each level
+       SLVT at most 32% of the cells with transistors at each level
    * - Layer RC
      - ``check-rc-part``, ``check-rc-top``
      - estimated total net capacitance within 5% of extraction, worst 100
@@ -95,7 +96,12 @@ Limits
    * - Stage margins
      - ``check-margins``
      - setup WNS at least 70 ps after synthesis and placement, 35 ps after
-       the clock tree, 0 ps after routing
+       the clock tree, 0 ps after routing, each record judged against that
+       margin
+   * - Scan enable
+     - ``check-scan-enable-top``
+     - in ``shift``, a setup and a hold check from ``scan_en`` at every scan
+       flop, clock gate and partition that it reaches, with no negative slack
    * - Static drop of the unit
      - ``check-ir-top``
      - at most 2.2% of the supply from the bumps to the top's grid and the
@@ -454,8 +460,9 @@ Floorplan
 the partition's final layout, which judges utilization, keep-outs, pin sides,
 pin layers, macro orientation, routing layers and the chains. Utilization is
 the standard-cell area with taps and without fill over the core area outside
-the macros. The script then counts SLVT cells among all cells but macros and
-fill.
+the macros. The script then counts SLVT cells among the cells with
+transistors, which leaves out the macros, the fill and decap cells and the
+well taps (``TAPCELL_ASAP7_75t_L``). The stage records count the same way.
 
 At the top it reads the partition abstract that the top was placed with
 (``TOP_PART_LEF``), and measures the channel between neighbours in each row,
@@ -495,12 +502,29 @@ Stage margins
 -------------
 
 ``scripts/checks/stage_margins.py`` reads ``setup_wns_ps`` from each stage's
-record and compares it with the margin held in ``flow/settings.tcl``.
-Synthesis writes no record, so its netlist is judged by ``floorplan.json``,
-which times it after the scan flops are swapped in and before any placement.
-The routing record is timed with extracted parasitics. The table goes to
+record and compares it with the margin held in ``flow/settings.tcl``. The
+synthesis record, ``synth.json``, is written by the floorplan session, which
+times the synthesized netlist before it does anything else. The routing
+record is timed with extracted parasitics. Each record also carries the
+margin that its stage judged itself against (``setup_margin_ps``), and the
+check fails a record whose margin differs from the settings, since the
+record's ``margin_met`` then answers another question. The table goes to
 ``build/checks/margins_<level>.txt`` and both levels to
 ``build/checks/margins.txt``.
+
+Scan enable
+-----------
+
+``scripts/checks/scan_enable.tcl`` opens the top's final layout with its
+extraction, in ``shift`` and with each partition as its timing view, as the
+flow and the sign-off run time the top. It follows ``scan_en`` through its
+buffers and inverters to every load and sorts the loads into scan flops
+(``SE``), clock gates (``SE``), partitions (``scan_en``) and others. It then
+finds the worst setup and hold path from ``scan_en`` to every endpoint. The
+check fails when a load has no setup or no hold check from the pin, when a
+kind of load is missing, or when any of these paths has negative slack. The
+partition's views carry their check on ``scan_en`` because the views are
+written with ``scan_en`` free (:doc:`flow`).
 
 Static drop of the unit
 -----------------------
@@ -539,8 +563,11 @@ The partition's figures come from the release run (``runs/release_1_0.rst``)
 on part_real16 (77,574 cells after synthesis, 99,807 after routing). The
 top's come from top_real23 (47,438 cells) with six copies of part_real16, as
 ``make`` builds them (``runs/top_real23.rst``), and its drop from the power
-of signoff_top7. Figures are at SS unless the row
-says otherwise.
+of signoff_top7. The rows for flat timing, clock insertion, floorplan, stage
+margins and scan enable were taken again on top_real24, which keeps every
+cell, wire and connection of top_real23 and returns 1,314 of its SLVT cells
+to LVT in the second ECO round. Figures are at SS unless the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -563,14 +590,16 @@ says otherwise.
        annotated: PASS
    * - Flat timing, ``shift``
      - setup +4,587.2 ps, hold +21.7 ps at SS and +10.1 ps at FF: PASS
-     - setup +216.6 ps, hold +18.4 ps at SS and +9.9 ps at FF: PASS
+     - setup +194.9 ps, hold +18.4 ps at SS and +9.9 ps at FF, with
+       ``scan_en`` timed: PASS
    * - Clock insertion
      - 235.2 to 275.9 ps, skew 40.7 ps: PASS
      - 514.7 to 582.1 ps, skew 67.4 ps: PASS
    * - Floorplan
-     - SLVT 23.2%, every pin and macro in place: PASS
-     - die 671.76 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 30.8%:
-       PASS
+     - SLVT 24.4% (23,142 of 94,808 cells with transistors), every pin
+       and macro in place: PASS
+     - die 671.76 x 448.2 um (1.499), channels 10.8 um, pins, SLVT 30.0%
+       (13,287 of 44,292): PASS
    * - Layer RC
      - capacitance -1.46% (wire alone -2.98%), slack 31.7 ps apart at
        ``u_service.xb_req_in_ready``: FAIL
@@ -579,8 +608,13 @@ says otherwise.
    * - Stage margins
      - synthesis +105.1, placement +71.4, tree +47.6, routing +31.4, ECO
        +15.6 ps: PASS
-     - synthesis +115.9, placement +72.7, tree +42.2, routing +37.8, ECO
-       +42.1 ps: PASS
+     - synthesis +129.9, placement +72.7, tree +42.2, routing +37.8, ECO
+       +42.1 ps, each record with its margin: PASS
+   * - Scan enable
+     - (the partition's own ``shift`` constraints leave ``scan_en`` free)
+     - 12,874 loads behind 381 buffers and inverters (12,705 scan flops,
+       163 clock gates, 6 partitions), each timed, setup +3,218.6 ps and
+       hold +46.2 ps: PASS
    * - Static drop of the unit
      - (the partition's own drop is the sign-off run's, 0.458%)
      - top's share 1.395% VDD (at u_part3's west edge), 1.273% VSS; whole
@@ -631,12 +665,27 @@ Each check was run once on an input that must fail.
      - the partition of the present RTL, and the top measured against the
        routed partition abstract
      - utilization 16.9%, channels 12.096 um
+   * - Floorplan, SLVT share
+     - top_real23, whose 3,146 well taps the earlier count took for LVT cells
+     - 14,601 of 44,292 cells with transistors, 33.0%
    * - Layer RC
      - the flow's present layer RC on the routed partition
      - capacitance -7.0%, slack 28.4 ps apart at ``xb_rsp_out_link[32]``
    * - Stage margins
-     - the partition run of the present RTL
-     - synthesis and placement under 70 ps
+     - the partition run of the present RTL, and the records of top_real23
+     - synthesis and placement under 70 ps; at the top no ``synth.json``,
+       and placement and clock tree judged against 0 ps
+   * - Scan enable
+     - top_real23 with the ``shift`` constraints that held ``scan_en`` at 1,
+       and again with ``scan_en`` free but the partition views written with
+       it held at 0
+     - none of the 12,874 loads timed; then the 6 partition pins without a
+       check
+   * - Stage records (``tests/checks``)
+     - a record judged against 0 ps, a level without ``synth.json``, an
+       SLVT share over the cap and a record without the cap, for the margin
+       check and the CI gate
+     - exit 1 in each case
    * - Static drop of the unit
      - a strap loaded to 4.1% of the supply, an island of VDD, a bump 1.1 um
        off its strap, a power file without its column, and a file whose
@@ -658,6 +707,9 @@ What the checks leave out
 * The scan simulation of the whole unit needs about 5.5 GB and 45 minutes
   alone on the machine, and more beside other runs. ``SCAN_TIMEOUT`` (in
   seconds) sets the limit of each simulation.
+* The scan enable check times the top against the partitions' views, so a
+  path from ``scan_en`` inside a partition is judged by the partition's own
+  ``shift`` mode and by the flat check.
 * The drop check models neither the package nor the bumps' own resistance,
   gives M8 and M9 M7's sheet resistance, and spreads each SRAM's current
   evenly over the grid nodes above it, since the kit's SRAMs have no pin

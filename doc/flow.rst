@@ -42,7 +42,7 @@ Technology set-up
    * - Item
      - Restriction
    * - Threshold voltages
-     - LVT and SLVT cells only, flops LVT only, SLVT at most 32% of the cells (``slvt_cap``)
+     - LVT and SLVT cells only, flops LVT only, SLVT at most 32% of the cells with transistors (``slvt_cap``). Well taps hold no transistor and are left out of that count, as fill and decap cells are
    * - Barred cells
      - the kit's fractional sizes (``*xp*`` and ``*x1p*``) apart from the hold buffers, the latches and the flops without a scan twin. Synthesis may not use the scan flops or the clock gates, which enter by the scan swap and the clock-gate wrapper, and layout frees the scan flops so that repair can size them
    * - Corners
@@ -61,7 +61,7 @@ Before the first routed extraction each level estimates its wires from a fit to 
 Stage margins
 -------------
 
-Each stage repairs setup to its own margin above the target, and its record shows whether the level met it.
+Each stage repairs setup to its own margin above the target, and its record shows whether the level met it. A stage passes its margin to its record (``setup_margin_ps``), and the stage margin check fails a record whose margin differs from the settings. At both levels the floorplan session first times the synthesized netlist and writes it as the synthesis record (``synth.json``).
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +142,11 @@ Routed ECO
 
 The ECO times the layout on the route stage's extraction, repairs setup and then hold to its margins and repairs slews and loads, then routes again only the nets whose pins changed or moved and the nets around each router violation (``eco_route_reach``, 1 um), in up to ``eco_route_rounds`` (3) rounds of detailed routing. With nothing to repair it saves the routed layout unchanged.
 
-Both levels run a second round (``eco2``) on the first round's extraction, which repairs timing alone and routes only the nets it changed. At the top a round in mode ``shift`` (``eco_shift``) stands between the two. With ``scan_mode`` at 1 the reset pins reach the synchronizers' clears and the registers behind the bypass selects directly, and the functional constraints drop their hold. The round grows a chain of ``top_reset_delay_cell`` buffers on each reset pin's own net, behind its port buffer, until every path from the pin holds in shift mode with ``top_reset_hold_extra`` over the ECO's hold margin, and then repairs hold as the other rounds do. A chain at the registers' data pins would delay their functional paths as well. At the top every round also puts a buffer back on each input that repair left without one. The first round repairs slews and loads to ``eco_slew_margin`` (10%) under their limits on estimated wires.
+Both levels run a second round (``eco2``) on the first round's extraction, which repairs timing alone and routes only the nets it changed. At the top a round in mode ``shift`` (``eco_shift``) stands between the two. Shift mode leaves ``scan_en`` free, because the tester lowers it for each capture between shifts, so its paths to every scan flop, clock gate and partition are timed and repaired there against the tester's budget of 4.0 ns. With ``scan_mode`` at 1 the reset pins reach the synchronizers' clears and the registers behind the bypass selects directly, and the functional constraints drop their hold. The round grows a chain of ``top_reset_delay_cell`` buffers on each reset pin's own net, behind its port buffer, until every path from the pin holds in shift mode with ``top_reset_hold_extra`` over the ECO's hold margin, and then repairs hold as the other rounds do. A chain at the registers' data pins would delay their functional paths as well. At the top every round also puts a buffer back on each input that repair left without one. The first round repairs slews and loads to ``eco_slew_margin`` (10%) under their limits on estimated wires.
 
-The second round of the top also repairs slews on the extraction (``flow/top/eco_slew.tcl``). Sign-off checks slews in every mode, and so on the ``scan_en`` tree, which the functional constraints hold at 0 and hide from the timer; the round lifts that case, picks the nets with a load pin over 90% of the limit, holds every other net for the repair, which aims 25% under the limit, and sets the case again. Input nets among them route again without the spaced rule, which can turn a wire away from the tracks beside a stack column's M7 pads, and a port's own cell that stands more than 5 um along the spine from its pin is moved above the pin before legalizing, since that run is on the lower layers. A repair of every net at once buffered 681 nets and cost 91 ps of setup once routed (``runs/top_real19.rst``).
+The second round of each level also repairs slews on the extraction (``flow/common/eco_slew.tcl``). Sign-off checks slews in every mode, and so on the ``scan_en`` tree, which the functional constraints hold at 0 and hide from the timer; the round lifts that case, picks the nets with a load pin over 90% of the limit, holds every other net for the repair, which aims 25% under the limit, and sets the case again. At the top (``flow/top/eco_slew.tcl``), input nets among them route again without the spaced rule, which can turn a wire away from the tracks beside a stack column's M7 pads, and a port's own cell that stands more than 5 um along the spine from its pin is moved above the pin before legalizing, since that run is on the lower layers. A repair of every net at once buffered 681 nets and cost 91 ps of setup once routed (``runs/top_real19.rst``).
+
+The second round of the top then returns SLVT cells (``flow/top/eco_last.tcl``) to their LVT twins, which have the same footprint and pins (``flow/top/vt_return.tcl``). It works on the round's own extraction, because no wire changes, and takes the cells from the most setup slack down until SLVT makes up ``top_slvt_goal`` (30%) of the cells with transistors. A swap stands only if every path through the cell keeps the ECO's 5 ps setup margin at the slow corner and every pin that the cell drives stays 10% under its slew limit. Clock cells and cells on constant nets keep their flavour. The round then saves its layout again and times it as it stands. At the top, setup repair on the global routes raises SLVT from about 20% of the cells after the clock tree to about 34%, and the ECO rounds leave 33%.
 
 The second round of each level finally moves, by a site, the cells listed in ``flow/part/eco_moves.tcl`` or ``flow/top/eco_moves.tcl``: cells whose M1 pin the router reaches with a via 3 nm off the pin, which the sign-off deck marks as V0.M1.AUX.3. The lists name instances of the present netlists and must be found again, at the marker points of a sign-off DRC run, after any change upstream of the round.
 
@@ -156,7 +158,7 @@ The finishing stage fills the rows, extracts the layout and writes the level's S
 Views
 -----
 
-The partition's timing views (``ssu_part_ss.lib``, ``_tt`` and ``_ff``) are written from the final layout and its SPEF, one corner a session. With two corners loaded, a view takes slow delays into the fast corner. The functional constraints are read without their driving cells (``sdc_no_drivers``), so that the top's own drivers count and no slow cell is named in a fast view.
+The partition's timing views (``ssu_part_ss.lib``, ``_tt`` and ``_ff``) are written from the final layout and its SPEF, one corner a session. With two corners loaded, a view takes slow delays into the fast corner. The functional constraints are read without their driving cells (``sdc_no_drivers``), so that the top's own drivers count and no slow cell is named in a fast view. ``scan_en`` is released from its case analysis for the view, so that the view holds a setup and a hold check on it, which the top's shift mode times. In the top's functional mode the pin is held at 0 and the check falls away.
 
 Hand-off
 --------

@@ -5,29 +5,37 @@ Each stage of the flow must leave setup slack for the stages after it. The
 margins, held in ``flow/settings.tcl``, are 70 ps after synthesis and
 placement, 35 ps after the clock tree, and 0 ps after routing, timed on the
 extraction. Every stage writes its figures to ``<stage>.json`` in the level's
-build folder, and ``make check-margins`` collects them into
-``build/checks/margins.txt``. Synthesis writes no record of its own, so its
-netlist is judged as the floorplan stage times it, before any placement or
-repair.
+build folder, together with the margin it was judged against, and ``make
+check-margins`` collects them into ``build/checks/margins.txt``. The check
+fails a record whose margin differs from the settings. The floorplan session
+times the synthesized netlist before it places anything and writes that
+record as ``synth.json``.
 
 Present layouts
 ---------------
 
 Setup WNS in ps at SS, on part_real16, from the release run
-(``runs/release_1_0.rst``), and on top_real23 (``runs/top_real23.rst``), as
-``make`` builds them.
+(``runs/release_1_0.rst``), and on top_real24, as ``make`` builds them.
+top_real24 is top_real23 (``runs/top_real23.rst``) with 1,314 SLVT cells
+returned to LVT in the second ECO round, which left every figure below as
+it was. Its synthesis figure is now taken from ``synth.json``, before the
+scan flops are swapped in. Timed after the swap, as before, it read +115.9 ps.
 
 ==========  ======  ============  ===========
 Stage       Margin  ``ssu_part``  ``ssu_top``
 ==========  ======  ============  ===========
-Synthesis   70      +105.1        +115.9
+Synthesis   70      +105.1        +129.9
 Placement   70      +71.4         +72.7
 Clock tree  35      +47.6         +42.2
 Routing     0       +31.4         +37.8
 Routed ECO  0       +15.6         +42.1
 ==========  ======  ============  ===========
 
-Both levels meet every margin. The top's worst placement path runs from the
+Both levels meet every margin, and every record carries the margin of its
+stage. Until top_real24 the top's placement and clock tree stages wrote
+their records with a margin of 0 ps, and the top had no synthesis record, so
+those records showed a stage as met against 0 ps while the check judged it
+against 70 and 35 ps. The top's worst placement path runs from the
 crossbar's source registers through the switch's arbitration and the
 decoder's ``in_ready`` into the load enable of ``u_decoder.packet``, in one
 cycle across the spine.

@@ -23,7 +23,7 @@ TOP_FINAL_SPEF ?= $(BUILD)/ssu_top/ssu_top.spef
 define check_log
 	@mkdir -p $(CHECKS)
 	@$(1) > $(CHECKS)/$(2).log 2>&1; status=$$?; \
-	  grep -E "^(check|clock|timing|rc|Error|\[ERROR)" $(CHECKS)/$(2).log; \
+	  grep -E "^(check|clock|timing|rc|scan_en|Error|\[ERROR)" $(CHECKS)/$(2).log; \
 	  echo "$(2): exit $$status, log in $(CHECKS)/$(2).log"; exit $$status
 endef
 
@@ -34,11 +34,12 @@ FLAT_ENV = FLOW_ROOT=$(ROOT) CHECK_OUT=$(CHECKS) PART_NETLIST=$(PART_FINAL_NETLI
   check-timing-part check-timing-top check-timing-part-func check-timing-part-shift check-timing-top-func \
   check-timing-top-shift check-rc-part check-rc-top rc-fit-part rc-fit-top \
   check-floorplan-part check-floorplan-top check-margins check-margins-part check-margins-top check-ir-top \
-  check-reset-data
+  check-reset-data check-scan-enable-top
 
 checks: checks-part checks-top check-xprop check-reset-data
 checks-part: check-scan-part check-clock-part check-timing-part check-rc-part check-floorplan-part check-margins-part
-checks-top: check-scan-top check-clock-top check-timing-top check-rc-top check-floorplan-top check-margins-top check-ir-top
+checks-top: check-scan-top check-clock-top check-timing-top check-rc-top check-floorplan-top check-margins-top check-ir-top \
+  check-scan-enable-top
 
 check-%: THREADS = $(CHECK_THREADS)
 
@@ -46,7 +47,7 @@ check-%: THREADS = $(CHECK_THREADS)
 check-scan-part check-clock-part check-timing-part-func check-timing-part-shift check-rc-part \
   check-floorplan-part check-margins-part: part-final
 check-scan-top check-clock-top check-timing-top-func check-timing-top-shift check-rc-top \
-  check-floorplan-top check-margins-top check-ir-top: top-final
+  check-floorplan-top check-margins-top check-ir-top check-scan-enable-top: top-final
 
 # Simulator command
 # The scripts add the file list and the top to SIM_RUN from tools/tools.mk.
@@ -95,6 +96,16 @@ check-timing-part-func check-timing-part-shift: check-timing-part-%:
 check-timing-top-func check-timing-top-shift: check-timing-top-%:
 	$(call check_log,$(FLAT_ENV) LEVEL=top CORNERS="ss ff" MODE=$* \
 	  SDC=$(if $(filter shift,$*),$(TOP_SHIFT_SDC),$(TOP_SDC)) $(PNR_RUN) scripts/checks/flat_timing.tcl,timing_top_$*)
+
+# Scan enable in shift mode
+# The top alone, with each partition as its timing view, as the flow and
+# sign-off time it. Every load of the scan_en tree must have a setup and a
+# hold check from the pin, and meet both.
+check-scan-enable-top:
+	@mkdir -p $(CHECKS)/scan_en
+	$(call check_log,cd $(CHECKS)/scan_en && $(TOP_ENV) FLOW_ROOT=$(ROOT) SDC=$(TOP_SHIFT_SDC) RESULTS=$(CHECKS)/scan_en \
+	  STAGE=final STAGE_IN=$(TOP)/final.odb CHECK_SPEF=$(TOP)/ssu_top.spef \
+	  $(PNR_RUN) $(ROOT)/scripts/checks/scan_enable.tcl,scan_enable_top)
 
 # Estimated against extracted parasitics on the routed layout
 # The ECO's last round is the routed layout, since the routed stage keeps no

@@ -6,18 +6,38 @@ import json
 import sys
 from pathlib import Path
 
+
+def read_slvt_cap(path):
+    """The SLVT cap of the flow's settings, or None"""
+    if not path.exists():
+        return None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 3 and words[:2] == ["set", "slvt_cap"]:
+            return float(words[2])
+    return None
+
+
+def within_slvt_cap(value, figures):
+    cap = figures.get("slvt_cap")
+    if not isinstance(cap, (int, float)):
+        raise ValueError("slvt_cap is missing")
+    return value <= cap
+
+
 # Check, figure of the stage record and the rule it must meet
 CHECKS = [
-    ("unconstrained", "unconstrained_endpoints", "no endpoint without a timing check", lambda value: value == 0),
-    ("sdc", "sdc_unmatched", "no constraint that matches nothing", lambda value: value == 0),
-    ("macros", "macro_faults", "every macro placed, in the core and apart", lambda value: value == 0),
-    ("placement", "placement_faults", "a legal placement", lambda value: value == 0),
-    ("power", "power_grid_faults", "every supply shape joined", lambda value: value == 0),
-    ("unrouted", "unrouted_nets", "no net without wires", lambda value: value == 0),
-    ("wiring", "wiring_faults", "no open or dead end in the wires", lambda value: value == 0),
-    ("drc", "drc_violations", "no violation left by the router", lambda value: value == 0),
-    ("setup", "setup_wns_ps", "setup slack of 0 or more", lambda value: value >= 0),
-    ("hold", "hold_wns_ps", "hold slack of 0 or more", lambda value: value >= 0),
+    ("unconstrained", "unconstrained_endpoints", "no endpoint without a timing check", lambda value, _: value == 0),
+    ("sdc", "sdc_unmatched", "no constraint that matches nothing", lambda value, _: value == 0),
+    ("macros", "macro_faults", "every macro placed, in the core and apart", lambda value, _: value == 0),
+    ("placement", "placement_faults", "a legal placement", lambda value, _: value == 0),
+    ("power", "power_grid_faults", "every supply shape joined", lambda value, _: value == 0),
+    ("unrouted", "unrouted_nets", "no net without wires", lambda value, _: value == 0),
+    ("wiring", "wiring_faults", "no open or dead end in the wires", lambda value, _: value == 0),
+    ("drc", "drc_violations", "no violation left by the router", lambda value, _: value == 0),
+    ("setup", "setup_wns_ps", "setup slack of 0 or more", lambda value, _: value >= 0),
+    ("hold", "hold_wns_ps", "hold slack of 0 or more", lambda value, _: value >= 0),
+    ("slvt", "slvt_share", "an SLVT share among cells with transistors within slvt_cap", within_slvt_cap),
 ]
 
 
@@ -42,6 +62,7 @@ def main():
     parser.add_argument("--results", help="the level's build folder (default build/LEVEL)")
     parser.add_argument("--stage", default="route", help="stage whose record is judged")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings that give slvt_cap")
     args = parser.parse_args()
     results = Path(args.results or f"build/{args.level}")
     record = results / f"{args.stage}.json"
@@ -58,6 +79,11 @@ def main():
         except ValueError as error:
             failures.append(f"{record} cannot be read ({error})")
         print(f"gate: {args.level} {args.stage} figures from {record}")
+
+        # Take the cap from the settings where the record does not give it
+        cap = read_slvt_cap(Path(args.settings))
+        if "slvt_cap" not in figures and cap is not None:
+            figures["slvt_cap"] = cap
     else:
         print(f"gate: {args.level} has no {record.name}, so every figure is missing")
 
@@ -70,12 +96,18 @@ def main():
             verdict = f"{key} is missing"
         elif not isinstance(value, (int, float)):
             verdict = f"{key} is not a number ({value!r})"
-        elif holds(value):
-            passed.add(check)
-            print(f"gate: pass {check}: {key} = {value}")
-            continue
         else:
-            verdict = f"{key} = {value}, against {rule}"
+            try:
+                met = holds(value, figures)
+            except ValueError as error:
+                met = False
+                verdict = f"{key} = {value}, and {error}"
+            else:
+                verdict = f"{key} = {value}, against {rule}"
+            if met:
+                passed.add(check)
+                print(f"gate: pass {check}: {key} = {value}")
+                continue
         if check in pending:
             number, reason = pending[check]
             if reason:

@@ -44,7 +44,7 @@ source $flow_dir/common/report.tcl
 clock_report $results/$stage.clocks.rpt
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $results/$stage.paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $results/$stage.hold.rpt
-stage_report $stage
+stage_report $stage $cts_setup_margin
 
 # Save
 write_db $results/$stage.odb

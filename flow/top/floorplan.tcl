@@ -4,6 +4,11 @@ source $::env(FLOW_ROOT)/flow/common/open.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Time the synthesized netlist
+# Its figures, without wires or scan, are the synthesis stage's record.
+source $flow_dir/common/report.tcl
+stage_report synth $synth_setup_margin
+
 # Find the partitions
 set partitions {}
 foreach inst [$block getInsts] {
@@ -95,7 +100,6 @@ source $flow_dir/top/pins.tcl
 source $flow_dir/common/scan_swap.tcl
 
 # Save
-source $flow_dir/common/report.tcl
 stage_report $stage
 write_db $results/$stage.odb
 write_def $results/$stage.def

@@ -78,7 +78,7 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance s
 report_checks -path_delay min -group_path_count 5 -digits 1 > $results/$stage.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/$stage.drv.rpt
 report_tns > $results/$stage.tns.rpt
-stage_report $stage
+stage_report $stage $place_setup_margin
 
 # Report spine utilization
 # Cells and taps over the row area, the partitions aside.

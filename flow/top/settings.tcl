@@ -66,6 +66,11 @@ set scan_chains 56
 
 # Routed ECO
 set top_port_buffer_cell BUFx2_ASAP7_75t_L
+# The last round returns SLVT cells on paths with slack to their LVT twins
+# until this share of the cells with transistors, two points under the cap,
+# so that a later repair has room before it reaches the cap.
+set top_slvt_goal 0.30
+set top_lvt_suffix _L
 
 # Shift mode
 # The reset pins take a chain of buffers behind their port buffers, until

@@ -14,12 +14,12 @@ SOUTH_ROW = ["u_part0", "u_part1", "u_part2"]
 NORTH_ROW = ["u_part3", "u_part4", "u_part5"]
 
 
-def slvt_share(design, suffix, blocks, tap):
+def slvt_share(design, suffix, blocks, taps):
+    """Cells with transistors and SLVT cells among them"""
     cells = 0
     slvt = 0
     for master, _ in design["components"].values():
-        # Leave out well taps with fill and decap, since they have no transistors
-        if master in blocks or master.startswith(FILL_PREFIXES) or master == tap:
+        if master in blocks or master in taps or master.startswith(FILL_PREFIXES):
             continue
         cells += 1
         slvt += master.endswith(suffix)
@@ -68,9 +68,13 @@ def main():
     blocks = set(tech["kit_macro_masters"].split()) | {"ssu_part"}
 
     # Count SLVT cells
-    cells, slvt = slvt_share(design, tech["kit_slvt_suffix"], blocks, tech["kit_tap_cell"])
+    # Well taps hold no transistor, so they are left out with fill and decap.
+    taps = {tech["kit_tap_cell"]}
+    tap_count = sum(master in taps for master, _ in design["components"].values())
+    cells, slvt = slvt_share(design, tech["kit_slvt_suffix"], blocks, taps)
     share = slvt / cells if cells else 1.0
-    print(f"floorplan: {slvt} of {cells} cells with transistors are SLVT ({100 * share:.1f}%, at most {100 * slvt_cap:.0f}%)")
+    print(f"floorplan: {slvt} of {cells} cells are SLVT ({100 * share:.1f}%, at most {100 * slvt_cap:.0f}%), "
+          f"{tap_count} well taps left out")
     if not cells:
         fail("the layout has no cells")
     elif share > slvt_cap:

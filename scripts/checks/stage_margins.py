@@ -8,10 +8,10 @@ import sys
 from pathlib import Path
 
 # Stage, the record that holds its figures, and the settings key of its margin
-# Synthesis writes no record of its own, so its netlist is judged as the
-# floorplan stage times it, before any placement or repair.
+# The floorplan session times the synthesized netlist first and writes its
+# record as synth.json.
 STAGES = [
-    ("synthesis", ["synth.json", "floorplan.json"], "synth_setup_margin"),
+    ("synthesis", ["synth.json"], "synth_setup_margin"),
     ("placement", ["place.json"], "place_setup_margin"),
     ("clock tree", ["cts.json"], "cts_setup_margin"),
     ("routing", ["route.json"], "route_setup_margin"),
@@ -61,13 +61,20 @@ def main():
             tns = float(figures["setup_tns_ps"])
             hold = float(figures["hold_wns_ps"])
             cells = int(figures["cells"])
-        except (ValueError, KeyError) as error:
+            recorded = float(figures["setup_margin_ps"])
+        except (ValueError, KeyError, TypeError) as error:
             failures.append(f"{stage}: {record.name} cannot be read ({error})")
             rows.append((stage, record.name, f"{margin:.0f}", "-", "-", "-", "unread"))
             continue
         verdict = "met" if wns >= margin else "missed"
         if wns < margin:
             failures.append(f"{stage}: setup WNS {wns:.1f} ps is under the margin of {margin:.0f} ps")
+
+        # The record must judge the stage against the same margin
+        if abs(recorded - margin) > 1e-6:
+            verdict = "wrong margin"
+            failures.append(f"{stage}: {record.name} judges against {recorded:g} ps, the settings give "
+                            f"{margin:g} ps ({key})")
         rows.append((stage, record.name, f"{margin:.0f}", f"{wns:.1f}", f"{tns:.1f}", f"{hold:.1f}", verdict, cells))
 
     # Print and write the table
