@@ -19,9 +19,9 @@ export PNR_HOOKS = $(ROOT)/tools/pnr_hooks.tcl
 export PNR_TOP_HOOKS = $(ROOT)/tools/pnr_top_hooks.tcl
 
 # Equivalence of a layout netlist with the RTL
-# The caller gives the working folder, the top, the netlist, the synthesis
-# stages, the clocks and the reset in the form NAME=LEVEL, then -- and the RTL
-# files.
+# The caller gives --blackbox MODULE for each hardened block, then the working
+# folder, the top, the netlist, the synthesis stages, the clocks and the
+# resets in the form NAME=LEVEL, then -- and the RTL files.
 EQUIV_RUN = $(ROOT)/tools/equiv.sh
 
 # Tool versions for the run records
