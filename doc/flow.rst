@@ -17,6 +17,8 @@ Running the flow
      - the top from synthesis to its GDS, with the bump feed points for the drop analysis
    * - ``make part-eco``, ``make top-eco``
      - both levels up to their last routed ECO round
+   * - ``make part-equiv``, ``make top-equiv``
+     - the proof that the level's last routed netlist is equivalent to its RTL
    * - ``make part-<stage>``, ``make top-<stage>``
      - one level up to that stage (``synth``, ``floorplan``, ``place``, ``cts``, ``route``)
    * - ``make handoff``
@@ -149,6 +151,19 @@ The second round of each level also repairs slews on the extraction (``flow/comm
 The second round of the top then returns SLVT cells (``flow/top/eco_last.tcl``) to their LVT twins, which have the same footprint and pins (``flow/top/vt_return.tcl``). It works on the round's own extraction, because no wire changes, and takes the cells from the most setup slack down until SLVT makes up ``top_slvt_goal`` (30%) of the cells with transistors. A swap stands only if every path through the cell keeps the ECO's 5 ps setup margin at the slow corner and every pin that the cell drives stays 10% under its slew limit. Clock cells and cells on constant nets keep their flavour. The round then saves its layout again and times it as it stands. At the top, setup repair on the global routes raises SLVT from about 20% of the cells after the clock tree to about 34%, and the ECO rounds leave 33%.
 
 The second round of each level finally moves, by a site, the cells listed in ``flow/part/eco_moves.tcl`` or ``flow/top/eco_moves.tcl``: cells whose M1 pin the router reaches with a via 3 nm off the pin, which the sign-off deck marks as V0.M1.AUX.3. The lists name instances of the present netlists and must be found again, at the marker points of a sign-off DRC run, after any change upstream of the round.
+
+Equivalence
+-----------
+
+CI proves the netlist of each level's last routed ECO round (``eco2.v``) equivalent to the level's RTL with ``make part-equiv`` and ``make top-equiv``. Both build the level up to that round first, if needed. The reference is written from the RTL, and the inner stages of the synthesis run guide the proof, so the netlist must come from the same synthesis run. Reports and logs go to ``build/<level>/equiv``. Each level takes about a minute.
+
+The target passes only if every compare point is proved. A difference, a proof left undecided when the budget runs out (1,800 s, ``EQUIV_BUDGET``), a compare point that one side lacks or that was skipped, and a missing or unreadable report all fail it. A real fault can end undecided after the whole budget rather than with a difference.
+
+Registers are not paired one to one. The claim is that the netlist, from any start state with its reset pins held low, behaves as the RTL does from some start state. The proof holds ``scan_en`` at 0 and compares ``scan_out`` on neither side, because the RTL ties the level's own scan outputs low and the layout drives them from the chains. Scan shift is therefore checked by the scan simulation (:doc:`checks`), not by this proof. ``scan_mode`` stays free, so the test legs of the reset bypass selects are proved as well.
+
+At the top the six partitions are black boxes, taken from the partition's slow timing view and compared at their pins. The top has two clocks, and the checker's guard against pulses on clocks and resets is turned off there, because beside several clocks it needs paired registers. Glitches and clock domain crossings are left to timing and sign-off.
+
+The clock gate copies made at placement (``flow/top/gate_split.tcl``) are proved in two steps, because the checker finds no partner for a register behind a copy that synthesis never made. The RTL is proved against a copy of the netlist in which every gate copy is folded back into its gate, and that copy is proved against the real netlist with the registers paired and gate copies allowed. The second step assumes that the copies of one gate power up alike, which holds from the first low phase of the clock on. The reset delay chains, port buffers, hold buffers and swapped cells need no step of their own.
 
 Finishing
 ---------

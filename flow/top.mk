@@ -164,8 +164,16 @@ top-check: $(TOP)/place.odb
 top-gate: $(TOP)/eco2.odb
 	python3 scripts/flow_gate.py ssu_top --results $(TOP) --stage eco2
 
+# Equivalence of the last routed netlist with the RTL
+# The partitions stay black boxes, compared at their pins.
+.PHONY: top-equiv
+TOP_EQUIV_NETLIST ?= $(TOP)/eco2.v
+top-equiv: $(TOP)/eco2.odb
+	$(TOP_ENV) THREADS=$(THREADS) $(EQUIV_RUN) --blackbox ssu_part $(TOP)/equiv ssu_top $(TOP_EQUIV_NETLIST) \
+	  $(TOP)/synth/stages "core_clk fabric_clk" "core_rst_n=0 fabric_rst_n=0" -- $(TOP_RTL) rtl/part/ssu_part.sv
+
 # Everything that CI holds the top to
-top-ci: top-eco top-early top-check top-gate
+top-ci: top-eco top-early top-check top-gate top-equiv
 
 # Append the figures of the last stage to the run table
 top-record:
