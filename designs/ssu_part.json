@@ -79,11 +79,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=small +case=small_2222 +scan_mode=1 +watchdog_us=60",
-      "+test=span",
+      "+test=span +unused_fields=1",
       "+test=small +case=slab_4222",
       "+test=multi",
-      "+test=backpressure",
-      "+test=stray",
+      "+test=backpressure,constant",
+      "+test=stray,late_start",
       "+test=resets +kind=core",
       "+test=resets +kind=fabric",
       "+test=resets +kind=both",

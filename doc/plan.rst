@@ -433,7 +433,11 @@ The top-level testbench is written from this specification by someone other than
    * - ``test=small``
      - ``small_2222`` and ``mixed_2424``. Small and mixed geometries.
    * - ``test=span``
-     - ``span_2222``. Face and edge-diagonal halo links from partitions and from the fabric.
+     - ``span_2222``. Face and edge-diagonal halo links from partitions and from the fabric. With ``+unused_fields=1`` every field that a packet kind does not use is set on every packet in, and checked to be 0 on every packet out.
+   * - ``test=constant``
+     - Every link diag(e^0.3i, e^0.5i, e^-0.8i) at weight 0x4000. Every plaquette is 1, so every smeared link must equal it.
+   * - ``test=late_start``
+     - ``seq_start`` at every edge while ``seq_busy`` is high is ignored, with a set pending and ``seq_error`` set, and a start at the first edge with ``seq_busy`` low is taken.
    * - ``test=multi``
      - ``multi_2222``. Three sweeps with reloads, fabric requests held until a reload completes.
    * - ``test=config``
@@ -442,5 +446,7 @@ The top-level testbench is written from this specification by someone other than
      - ``fab_out`` and ``fab_in`` held back for long stretches with halo traffic between partitions, and back-pressure in the last cycles of a sweep, with no link lost and the sweep-done packet after every smeared link.
    * - ``test=resets``
      - Each reset alone and both together in mid-traffic, at the minimum length, in each cycle of a crossing, with an access in the first cycle after each reset ends.
+
+A run may list tests, such as ``test=stray,late_start``, which run in turn with a reset between them.
 
 Each unit has its own testbench (engine, partition and top), the halo, reload and barrier protocol is model-checked as described in :doc:`protocol`, and a short scan shift simulation passes through every chain. Equivalence of the final netlist of each level to its RTL, flat timing across the hierarchy and the floorplan checks run as part of the flow. The results are kept in ``runs/``.

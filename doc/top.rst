@@ -18,7 +18,7 @@ Units
      - Input and output registers at the pins, and two 8-entry clock-crossing FIFOs of 256-bit packets with Gray-coded pointers. Each FIFO side has its own reset synchronizer.
    * - Packet decoder
      - ``packet_decoder``, ``request_queue``
-     - A decode register behind the input FIFO, and a 4-entry queue of fabric halo requests for each partition.
+     - A decode register behind the input FIFO, and a 4-entry queue of fabric halo requests for each partition, which holds their site, direction and slot.
    * - Configuration decoder
      - ``config_decoder``
      - The pending set, the commit check and the applied set that drives ``ctl_weight``, ``ctl_extent`` and ``ctl_owner``.
@@ -143,7 +143,7 @@ The barrier counts the ``PKT_SMEARED`` packets that enter the output FIFO. When 
 Sequencer port
 --------------
 
-``seq_start`` is registered before use, and every ``seq_`` output comes from a register. ``seq_error`` is the OR of status bits 4 to 6.
+``seq_start`` is registered before use, and every ``seq_`` output comes from a register. ``seq_error`` is the OR of status bits 4 to 6. A start is taken only at an edge where ``seq_busy`` is low, and ``seq_busy`` rises at that edge. It falls at the edge where the last ``seq_sweep_done`` rises, one edge after the barrier returns to idle, so a start is taken exactly when you see ``seq_busy`` low.
 
 .. list-table::
    :header-rows: 1

@@ -35,6 +35,7 @@ module ssu_fabric_model
   bit next_valid;
   int field_number;
   int case_sweeps;
+  bit field_fixed;
   logic [15:0] weight;
   logic [7:0] sweep_count;
   logic [3:0] extent;
@@ -87,6 +88,9 @@ module ssu_fabric_model
   logic [PACKET_BITS-1:0] held_response [0:PARTITIONS-1];
   longint last_request_cycle [0:PARTITIONS-1];
 
+  // unused fields of the packets sent
+  bit fill_unused;
+
   // traffic shaping
   int in_gap_percent;
   int response_delay_max;
@@ -132,6 +136,7 @@ module ssu_fabric_model
     out_ready_percent = 100;
     auto_reload = 1;
     held_requests = 0;
+    fill_unused = 0;
     stale_window = 1;
     stale_allowance = 1;
     clear_state();
@@ -219,6 +224,7 @@ module ssu_fabric_model
     if (!file_exists(path)) report_error($sformatf("case file %s is missing", path));
     else $readmemh(path, neighbour_table);
 
+    field_fixed = 0;
     now_in_a = path_in_b != $sformatf("tests/cases/%s/field_0.hex", name);
     field_number = 0;
     read_field(0, now_in_a);
@@ -231,7 +237,30 @@ module ssu_fabric_model
     now_in_a = !now_in_a;
     field_number++;
     next_valid = field_number + 1 <= case_sweeps;
-    if (next_valid) read_field(field_number + 1, !now_in_a);
+    if (next_valid && !field_fixed) read_field(field_number + 1, !now_in_a);
+  endfunction
+
+  // Replace the case's global word, keeping its owners and neighbour map
+  function automatic void set_global(input logic [15:0] new_weight, input logic [7:0] new_sweeps);
+    weight = new_weight;
+    sweep_count = new_sweeps;
+    config_words[0][15:0] = new_weight;
+    config_words[0][23:16] = new_sweeps;
+    $display("fabric: weight 0x%04h, %0d sweeps a run", weight, sweep_count);
+  endfunction
+
+  // Hold one link everywhere, before and after every sweep
+  function automatic void fix_field(input logic [LINK_BITS-1:0] link);
+    for (int line = 0; line < FIELD_LINES; line++) begin
+      field_a[line] = link;
+      field_b[line] = link;
+    end
+    path_in_a = "";
+    path_in_b = "";
+    field_fixed = 1;
+    next_valid = 1;
+    case_sweeps = 255;
+    $display("fabric: every link of the field is %h", link);
   endfunction
 
   // state shared with the flow
@@ -289,9 +318,26 @@ module ssu_fabric_model
     return !current_valid && main_queue.size() == 0 && request_queue.size() == 0 && response_queue.size() == 0;
   endfunction
 
+  // Set every field that the packet's kind does not use on input, which the unit must ignore
+  function automatic logic [PACKET_BITS-1:0] with_unused(input logic [PACKET_BITS-1:0] packet);
+    packet_header_t header = header_of(packet);
+    packet_header_t junk;
+    logic [PACKET_BITS-1:0] mask;
+    if (!fill_unused) return packet;
+    junk.kind = '0;
+    junk.partition = 3'd7;
+    junk.site = 8'ha5;
+    junk.direction = 2'd2;
+    junk.slot = 7'h55;
+    junk.neighbour = 5'd13;
+    junk.reserved = 35'h5_3c96_a5c3;
+    mask = ~used_bits(header.kind, 1'b1);
+    return packet | ({junk, {(LINK_BITS/32){32'h9e37_79b9}}} & mask);
+  endfunction
+
   // packets sent by the flow
   function automatic void push_main(input logic [PACKET_BITS-1:0] packet, input int note);
-    main_queue.push_back(packet);
+    main_queue.push_back(with_unused(packet));
     main_note_queue.push_back(note);
   endfunction
 
@@ -343,7 +389,7 @@ module ssu_fabric_model
     request_expected[entry] = link_now(field_line(partition, site, direction));
     if (into_main) push_main(make_packet(PKT_HALO_REQ, partition, site, direction, request_tag[entry], 0, '0), NOTE_REQUEST + entry);
     else begin
-      request_queue.push_back(make_packet(PKT_HALO_REQ, partition, site, direction, request_tag[entry], 0, '0));
+      request_queue.push_back(with_unused(make_packet(PKT_HALO_REQ, partition, site, direction, request_tag[entry], 0, '0)));
       request_entry_queue.push_back(entry);
     end
     return 1;
@@ -423,7 +469,7 @@ module ssu_fabric_model
     smeared_count++;
     if (link !== link_next(index)) begin
       mismatches++;
-      report_error($sformatf("SMEARED p%0d site 0x%02h d%0d sweep %0d: got %h, model %h", header.partition, header.site, header.direction, sweeps_done + 1, link, link_next(index)));
+      report_error($sformatf("SMEARED p%0d site 0x%02h d%0d sweep %0d: got %h, expected %h", header.partition, header.site, header.direction, sweeps_done + 1, link, link_next(index)));
     end
   endfunction
 
@@ -443,7 +489,7 @@ module ssu_fabric_model
     link = link_now(field_line(sublattice, header.site, header.direction));
     partition_requests++;
     last_request_cycle[requester] = fabric_cycle;
-    response = make_packet(PKT_HALO_RSP, requester, header.site, header.direction, header.slot, neighbour, link);
+    response = with_unused(make_packet(PKT_HALO_RSP, requester, header.site, header.direction, header.slot, neighbour, link));
 
     // Keep back the first answer for the chosen window, which stalls that partition's sweep
     if (hold_wanted[requester] && !hold_taken[requester] && header.slot[6] == 1'(hold_buffer)) begin
@@ -556,6 +602,8 @@ module ssu_fabric_model
     end
     packets_out++;
     if ($isunknown(packet)) report_error($sformatf("fab_out packet has unknown bits: %h", packet));
+    else if ((packet & ~used_bits(header.kind, 1'b0)) != '0)
+      report_error($sformatf("%s packet on fab_out sets fields that its kind does not use: %h", kind_name(header.kind), packet & ~used_bits(header.kind, 1'b0)));
     case (header.kind)
       PKT_SMEARED: take_smeared(header, payload);
       PKT_HALO_REQ: answer_partition(header);

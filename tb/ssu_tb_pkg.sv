@@ -47,6 +47,63 @@ package ssu_tb_pkg;
     return {header, payload};
   endfunction
 
+  // Bits that a packet kind uses on fab_in (inbound) or on fab_out, from the packet table of the interface
+  function automatic logic [PACKET_BITS-1:0] used_bits(input logic [3:0] kind, input bit inbound);
+    packet_header_t header = '0;
+    logic [LINK_BITS-1:0] payload = '0;
+    header.kind = '1;
+    case (kind)
+      PKT_LINK_LOAD: begin
+        if (inbound) begin
+          header.partition = '1;
+          header.site = '1;
+          header.direction = '1;
+          payload = '1;
+        end
+      end
+      PKT_HALO_REQ: begin
+        header.partition = '1;
+        header.site = '1;
+        header.direction = '1;
+        header.slot = '1;
+        if (!inbound) header.neighbour = '1;
+      end
+      PKT_HALO_RSP: begin
+        header.partition = '1;
+        header.site = '1;
+        header.direction = '1;
+        header.slot = '1;
+        if (inbound) header.neighbour = '1;
+        payload = '1;
+      end
+      PKT_SMEARED: begin
+        if (!inbound) begin
+          header.partition = '1;
+          header.site = '1;
+          header.direction = '1;
+          payload = '1;
+        end
+      end
+      PKT_SWEEP_DONE: begin
+        if (!inbound) begin
+          header.partition = '1;
+          payload[7:0] = '1;
+        end
+      end
+      PKT_CFG_GLOBAL: begin
+        if (inbound) payload[27:0] = '1;
+      end
+      PKT_CFG_OWNERS: begin
+        if (inbound) begin
+          header.partition = '1;
+          payload[OWNER_TABLE_BITS-1:0] = '1;
+        end
+      end
+      default: ;
+    endcase
+    return {header, payload};
+  endfunction
+
   function automatic packet_header_t header_of(input logic [PACKET_BITS-1:0] packet);
     return packet_header_t'(packet[PACKET_BITS-1:LINK_BITS]);
   endfunction

@@ -35,6 +35,7 @@ module ssu_top_tb;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
 
   string test_name;
+  string test_list [$];
   string case_name;
   string second_case;
   string reset_kind_name;
@@ -43,6 +44,7 @@ module ssu_top_tb;
   real period_ns;
   real watchdog_us;
   int test_mode;
+  int unused_fields;
 
   ssu_top dut (
     .core_clk(core_clk),
@@ -113,7 +115,8 @@ module ssu_top_tb;
     case (test)
       "workload": return "workload_4444";
       "span", "backpressure", "resets", "stray": return "span_2222";
-      "multi", "config": return "multi_2222";
+      "multi", "config", "late_start": return "multi_2222";
+      "constant": return "span_2222";
       default: return "small_2222";
     endcase
   endfunction
@@ -423,19 +426,146 @@ module ssu_top_tb;
     check_reloaded_field(24);
   endtask
 
+  // Link of diag(e^(i a), e^(i b), e^(-i (a + b))), rows 0 and 1 in Q1.14
+  function automatic logic [LINK_BITS-1:0] diagonal_link(input real a, input real b);
+    logic [LINK_BITS-1:0] link = '0;
+    link[15:0] = 16'(int'($cos(a) * 16384.0));
+    link[31:16] = 16'(int'($sin(a) * 16384.0));
+    link[143:128] = 16'(int'($cos(b) * 16384.0));
+    link[159:144] = 16'(int'($sin(b) * 16384.0));
+    return link;
+  endfunction
+
+  // With one diagonal link everywhere every plaquette is 1, so Q is 0 and
+  // every smeared link must equal the loaded one
+  task automatic test_constant();
+    logic [LINK_BITS-1:0] link = diagonal_link(0.3, 0.5);
+    if (link !== 192'h00000000_1eaf382a_00000000_00000000_00000000_12ea3d24) report_error($sformatf("diag(e^0.3i, e^0.5i, e^-0.8i) encodes as %h", link));
+    fabric.load_case(case_name);
+    fabric.set_global(16'h4000, 8'd1);
+    fabric.fix_field(link);
+    fabric.request_percent = 5;
+    configure_and_start(0);
+    finish_run();
+    if (fabric.mismatches != 0) report_error($sformatf("%0d smeared links differ from the constant link", fabric.mismatches));
+    else $display("bench: %0d smeared links equal the constant link", fabric.links_per_sweep);
+  endtask
+
+  // Reset both pins between two tests of one run, clear of the fabric clock's edges
+  task automatic restart();
+    @(posedge fabric_clk);
+    #0.3;
+    assert_reset(RESET_KIND_BOTH);
+    #(RESET_NS);
+    release_reset(4.0);
+    fabric.wait_cycles(8);
+    sequencer.expect_busy(1'b0, 1);
+    sequencer.expect_error(1'b0, 1);
+  endtask
+
+  // Commit a set and raise seq_error in mid-sweep, so that a taken start would show
+  task automatic pend_set_and_error();
+    fabric.wait_smeared(fabric.links_per_sweep / 4);
+    sequencer.error_allowed = 1;
+    fabric.send_config();
+    fabric.push_main(make_packet(PKT_SMEARED, 0, 0, 0, 0, 0, '0), 0);
+    fabric.wait_input_idle();
+    sequencer.expect_error(1'b1, 200);
+    while (seq_status[0] !== 1'b1) @(posedge core_clk);
+  endtask
+
+  // Runs of one sweep with seq_start near their end, each with a set pending and seq_error set
+  task automatic test_late_start();
+    int errors_before;
+    fabric.load_case(case_name);
+    if (fabric.sweep_count < 2) report_error("the late start test needs a case of at least two sweeps");
+    fabric.set_global(fabric.weight, 8'd1);
+    fabric.request_percent = 5;
+    configure_and_start(1);
+
+    // Run 1: a start at every edge while seq_busy is high is ignored
+    pend_set_and_error();
+    errors_before = error_count;
+    sequencer.start_while_busy();
+    while (sequencer.pulse_cycles.size() == 0) @(posedge core_clk);
+    if (sequencer.start_history_at_done !== 3'b110) report_error($sformatf("seq_start sampled %b at the two edges before seq_sweep_done and at its edge, expected 110", sequencer.start_history_at_done));
+    sequencer.expect_idle_kept(200);
+    finish_run();
+    sequencer.expect_idle_kept(20);
+    if (error_count == errors_before) $display("bench: seq_start at every edge up to the fall of seq_busy ignored");
+
+    // Run 2: a start at the first edge where seq_busy is low is taken
+    fabric.begin_run(0);
+    sequencer.start(fabric.run_sweeps);
+    sequencer.expect_error(1'b0, 16);
+    sequencer.error_allowed = 0;
+    pend_set_and_error();
+    errors_before = error_count;
+    sequencer.start_at_busy_fall();
+    if (sequencer.pulse_cycles.size() == 0 || sequencer.start_history_at_done !== 3'b001) report_error($sformatf("seq_start sampled %b at the two edges before seq_sweep_done and at its edge, expected 001", sequencer.start_history_at_done));
+    fabric.wait_sweeps(1);
+    sequencer.follow_run(1);
+    sequencer.expect_error(1'b0, 16);
+    if (seq_status[0] !== 1'b0) report_error("the start taken at the fall of seq_busy left its set pending");
+    sequencer.error_allowed = 0;
+    if (error_count == errors_before) $display("bench: seq_start at the fall of seq_busy began a run");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "small", "span": test_sweeps();
+      "multi": test_multi();
+      "config": test_config();
+      "constant": test_constant();
+      "late_start": test_late_start();
+      "backpressure": test_backpressure();
+      "stray": test_stray();
+      "resets": begin
+        if (reset_kind_name == "phase") test_reset_phase();
+        else test_reset(reset_kind_name == "fabric" ? RESET_KIND_FABRIC : reset_kind_name == "both" ? RESET_KIND_BOTH : RESET_KIND_CORE);
+      end
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic real default_watchdog_us(input string name);
+    case (name)
+      "workload": return 600.0;
+      "stray": return 80.0;
+      default: return 200.0;
+    endcase
+  endfunction
+
   // main sequence
   initial begin
+    int first;
     if (!$value$plusargs("test=%s", test_name)) test_name = "small";
-    if (!$value$plusargs("case=%s", case_name)) case_name = default_case(test_name);
+
+    // Split a comma-separated list of tests, which run in turn with a reset between them
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
+    if (!$value$plusargs("case=%s", case_name)) case_name = default_case(test_list[0]);
     if (!$value$plusargs("case2=%s", second_case)) second_case = "mixed_2424";
     if (!$value$plusargs("kind=%s", reset_kind_name)) reset_kind_name = "core";
     if (!$value$plusargs("multipliers=%d", multipliers)) multipliers = 0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
 
+    if (!$value$plusargs("unused_fields=%d", unused_fields)) unused_fields = 0;
+
     // Run in test mode, where every internal reset follows its pin
     if ($value$plusargs("scan_mode=%d", test_mode)) scan_mode = 1'(test_mode);
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = test_name == "workload" ? 600.0 : test_name == "stray" ? 80.0 : 200.0;
-    $display("bench: test %s, case %s, scan_mode %b", test_name, case_name, scan_mode);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      watchdog_us = 0.0;
+      foreach (test_list[i]) watchdog_us += default_watchdog_us(test_list[i]);
+    end
+    $display("bench: test %s, case %s, scan_mode %b, unused fields %0d", test_name, case_name, scan_mode, unused_fields);
 
     fork
       begin
@@ -447,19 +577,17 @@ module ssu_top_tb;
     join_none
 
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "small", "span": test_sweeps();
-      "multi": test_multi();
-      "config": test_config();
-      "backpressure": test_backpressure();
-      "stray": test_stray();
-      "resets": begin
-        if (reset_kind_name == "phase") test_reset_phase();
-        else test_reset(reset_kind_name == "fabric" ? RESET_KIND_FABRIC : reset_kind_name == "both" ? RESET_KIND_BOTH : RESET_KIND_CORE);
+
+    // Set the unused fields of every packet sent, which the unit must ignore.
+    // This is done after time 0, because the fabric model clears the flag in its own initial block.
+    fabric.fill_unused = 1'(unused_fields);
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        restart();
+        $display("bench: test %s after a reset", test_list[i]);
       end
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+      run_test(test_list[i]);
+    end
 
     // Compare the two views of sweep-done
     sequencer.wait_cycles(100);

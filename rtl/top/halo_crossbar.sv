@@ -3,7 +3,7 @@
 module halo_crossbar
   import ssu_pkg::*;
 #(
-  parameter int QUEUE_BITS = 22
+  parameter int QUEUE_BITS = 17
 ) (
   input  logic clk,
   input  logic source_rst_n,
@@ -65,6 +65,7 @@ module halo_crossbar
   localparam int IN_BITS = IN_TAG_BITS + LINK_BITS;
   localparam int WB_BITS = 3 + WB_TAG_BITS + LINK_BITS;
   localparam logic [1:0] FABRIC_CREDITS = 2'd2;
+  localparam int REQUEST_BITS = 17;
 
   halo_tag_t [PARTITIONS-1:0] req_hold;
   logic [PARTITIONS-1:0] req_hold_valid;
@@ -152,7 +153,8 @@ module halo_crossbar
     // Build the fabric's request as a halo tag
     assign queue_tag.owner = 3'(target);
     assign queue_tag.requester = OWNER_FABRIC;
-    assign {queue_tag.neighbour, queue_tag.site, queue_tag.direction, queue_tag.slot} = queue_data[target];
+    assign queue_tag.neighbour = '0;
+    assign {queue_tag.site, queue_tag.direction, queue_tag.slot} = queue_data[target][REQUEST_BITS-1:0];
 
     for (genvar source = 0; source < PARTITIONS; source++) begin : g_pick
       assign req_request[source] = req_hold_valid[source] & (req_hold[source].owner == target);

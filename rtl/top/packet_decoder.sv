@@ -3,7 +3,7 @@
 module packet_decoder
   import ssu_pkg::*;
 #(
-  parameter int QUEUE_BITS = 22
+  parameter int QUEUE_BITS = 17
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -34,6 +34,9 @@ module packet_decoder
   input  logic [PARTITIONS-1:0] queue_pop
 );
 
+  // Site, direction and slot of a fabric halo request
+  localparam int REQUEST_BITS = 17;
+
   logic enabled;
   logic packet_valid;
   logic [PACKET_BITS-1:0] packet;
@@ -51,6 +54,7 @@ module packet_decoder
   logic is_known;
   logic [PARTITIONS-1:0] queue_full;
   logic [PARTITIONS-1:0] queue_push;
+  logic [PARTITIONS-1:0][REQUEST_BITS-1:0] queue_head;
   logic queue_wait;
 
   // Hold off the FIFO until the core logic leaves reset
@@ -116,24 +120,27 @@ module packet_decoder
   assign data_partition = header.partition;
   assign data_link = packet[LINK_BITS-1:0];
 
-  // Fabric halo requests
+  // Fabric halo requests. A request from the fabric does not use the
+  // neighbour field, so it is not queued and its answer carries 0 there.
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_queue
     assign queue_push[part] = packet_valid & is_request & (header.partition == part) & ~queue_full[part];
 
     request_queue #(
-      .WIDTH(QUEUE_BITS),
+      .WIDTH(REQUEST_BITS),
       .ADDRESS_BITS(2)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .push(queue_push[part]),
-      .push_data({header.neighbour, header.site, header.direction, header.slot}),
+      .push_data({header.site, header.direction, header.slot}),
       .full(queue_full[part]),
       .head_valid(queue_valid[part]),
       .pop(queue_pop[part]),
-      .head_data(queue_data[part])
+      .head_data(queue_head[part])
     );
+
+    assign queue_data[part] = QUEUE_BITS'(queue_head[part]);
   end
 
   // Drops that set seq_error

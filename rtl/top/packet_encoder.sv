@@ -75,7 +75,6 @@ module packet_encoder
     response_header.site = response_fields.site;
     response_header.direction = response_fields.direction;
     response_header.slot = response_fields.slot;
-    response_header.neighbour = response_fields.neighbour;
   end
 
   // Sweep done

@@ -29,13 +29,19 @@ module sequencer_port (
   logic packet_error;
   logic abort_error;
   logic status_any;
+  logic start_taken;
+
+  // Take a start only while seq_busy is low. seq_busy rises at the edge that
+  // takes the start and falls one edge after the barrier returns to idle, so
+  // the barrier is always idle when a taken start reaches it.
+  assign start_taken = seq_start & ~seq_busy;
 
   // Input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_request <= 1'b0;
     end else begin
-      start_request <= seq_start;
+      start_request <= start_taken;
     end
   end
 
@@ -84,7 +90,7 @@ module sequencer_port (
       seq_status[7] <= 1'b0;
     end else begin
       seq_sweep_done <= sweep_done;
-      seq_busy <= busy;
+      seq_busy <= busy | start_request | start_taken;
       seq_status[0] <= config_pending;
       seq_status[1] <= reload_open;
       seq_status[2] <= all_loaded;

@@ -27,7 +27,7 @@ module ssu_top
   output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int QUEUE_BITS = 22;
+  localparam int QUEUE_BITS = 17;
   localparam int RESET_COPIES = 6;
   localparam int RESET_DECODER = 0;
   localparam int RESET_SOURCES = 1;

@@ -296,6 +296,7 @@ module ssu_top_unit_tb;
             fail($sformatf("halo response for tag %0d from partition %0d site %0d", tag, part, header.site));
           end
           if (payload !== outstanding_link[tag]) fail($sformatf("halo response for tag %0d carries a wrong link", tag));
+          if (header.neighbour != 0 || header.reserved != 0) fail($sformatf("halo response for tag %0d sets unused fields: neighbour %0d, reserved %h", tag, header.neighbour, header.reserved));
           outstanding[tag] = 0;
           outstanding_count[outstanding_owner[tag]]--;
           outstanding_total--;
