@@ -62,15 +62,15 @@ if {[trim_taps $top_pad_delay]} {
   global_route -allow_congestion -congestion_report_file $results/$stage.congestion.rpt
 }
 
-# Route in detail, in two calls
-# With one call the second iteration of the repaired top's route pinned 780
-# M7 shorts among the scan pins at the south edge and kept them for 18 more
-# iterations. A call that ends after its first iteration finishes with a
-# pass that left 4 of them (337 violations in all), and a second call goes
-# on from those wires.
+# Route in detail, for at most twelve iterations
+# Without a bound, on the repaired top the router's
+# second iteration pinned 780 M7 shorts among the scan pins at the south edge
+# and kept them for 18 more iterations, at about 2 minutes each, and a
+# second call started again from 1,599. Twelve iterations end such a route,
+# and the routed ECO's first round routes the nets of the violations again
+# from new guides. Clean routes of the top have closed within eight.
 detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $results/$stage.drc.rpt \
-  -droute_end_iter 1
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $results/$stage.drc.rpt
+  -droute_end_iter 12
 
 # Save before extraction, which drops the router's patches
 write_db $results/$stage.odb
