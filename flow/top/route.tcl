@@ -78,11 +78,21 @@ write_def $results/$stage.def
 write_verilog $results/$stage.v
 
 # Extract and time
+# Extraction refuses a layout with a short, as the partition's does: the
+# stage then times the global routes and writes no extraction, and the
+# routed ECO routes the nets of the violations again.
 define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $results/$stage.spef
-foreach corner $stage_corners {
-  read_spef -corner $corner $results/$stage.spef
+if {[catch {extract_parasitics -ext_model_file $kit_rcx_rules} message]} {
+  puts "route: no extraction ($message), timing on global routes"
+  file delete -force $results/$stage.spef
+  estimate_parasitics -global_routing
+  set parasitics estimated
+} else {
+  write_spef $results/$stage.spef
+  foreach corner $stage_corners {
+    read_spef -corner $corner $results/$stage.spef
+  }
+  set parasitics extracted
 }
 
 # Report
