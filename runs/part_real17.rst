@@ -66,5 +66,12 @@ stages, which the requirements judge at zero, meet.
 Sign-off
 --------
 
-signoff_part5 is the full run on this layout (``signoff run
-signoff/ssu_part.toml -j 6 --record``).
+signoff_part5, the first full run on this layout, failed electrical: five
+clock gates' SE pins in the engine's lane words read 325.5 ps of slew
+against 320 ps, in both modes. The functional constraints hold ``scan_en``
+at 0, so the routed ECO's repair never saw its tree. The slew repair of the
+top's second ECO round, which lifts the case on the test inputs, now runs
+in the partition's second round too (``flow/common/eco_slew.tcl``). It
+repaired three nets with two cells and left timing as it was (+8.3 ps, hold
++11.7 ps, 95,662 cells); the run was stopped and signoff_part6 judged the
+repaired layout (``runs/signoff_part6.rst``).

@@ -1,18 +1,18 @@
 name,figure,value
 ssu_part,bench_cycles_per_link,216.2
 ssu_part,bench_multipliers,2
-ssu_part,cell_area_um2,17308.5
-ssu_part,core_area_um2,40367.5
-ssu_part,die_area_um2,41241.6
+ssu_part,cell_area_um2,17018.1
+ssu_part,core_area_um2,40449.4
+ssu_part,die_area_um2,41324.4
 ssu_part,excepted_endpoints,0
 ssu_part,exceptions,3
-ssu_part,hold_slack_ns,0.008901
+ssu_part,hold_slack_ns,0.008655
 ssu_part,period_ns,0.689
-ssu_part,power_mw,91.3096
-ssu_part,setup_slack_ns,0.025159
-ssu_part,synth_cells,77574
-ssu_part,timed_endpoints,130630
-ssu_part,wire_length_um,1.04481e+06
+ssu_part,power_mw,91.2507
+ssu_part,setup_slack_ns,0.01324
+ssu_part,synth_cells,77823
+ssu_part,timed_endpoints,131000
+ssu_part,wire_length_um,1.00342e+06
 ssu_top,bench_cycles_per_link,216.2
 ssu_top,bench_multipliers,2
 ssu_top,cell_area_um2,8689.87
