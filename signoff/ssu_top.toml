@@ -50,15 +50,15 @@ reason = "bits [226:192] of a packet header are reserved: the fabric sends them 
 
 # Clock-domain crossings
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_part*.part_rst_n"]
-reason = "part_rst_n follows the reset pins directly only with scan_mode at 1 (test); with scan_mode at 0 its multiplexer takes the registered, synchronized core reset, so in func mode the pins reach the partitions through the synchronizers alone"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_fabric_port.u_in_fifo.read_gray", "u_fabric_port.u_in_fifo.write_gray", "u_fabric_port.u_out_fifo.read_gray", "u_fabric_port.u_out_fifo.write_gray"]
 reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer of the other clock (doc/top.rst, fabric port)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode is 1, and the reset bypass passes both pins on as data to the registers of their domains, the synchronizers' stages, the registered copies and the partitions' part_rst_n among them; with scan_mode at 0 the pins reach the partitions through the synchronizers alone. The tester drives the pins in step with the shift clocks, and the shift constraints time each pin against both clocks with the tester's 4.0 ns budget"
 
 [[crossing]]
 scheme = "reset"
