@@ -564,10 +564,12 @@ on part_real16 (77,574 cells after synthesis, 99,807 after routing). The
 top's come from top_real23 (47,438 cells) with six copies of part_real16, as
 ``make`` builds them (``runs/top_real23.rst``), and its drop from the power
 of signoff_top7. The rows for flat timing, clock insertion, floorplan, stage
-margins and scan enable were taken again on top_real24, which keeps every
-cell, wire and connection of top_real23 and returns 1,314 of its SLVT cells
-to LVT in the second ECO round. Figures are at SS unless the row says
-otherwise.
+margins and scan enable were taken again on top_real23 rebuilt with the SLVT
+return of the second ECO round, which keeps every cell, wire and connection
+and returns 1,314 of its SLVT cells to LVT. Figures are at SS unless the row
+says otherwise. The present layouts, part_real17 and top_real24, were judged
+by part of these checks only; their figures are in ``runs/top_real24.rst``
+and in the README.
 
 .. list-table::
    :header-rows: 1

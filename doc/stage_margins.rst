@@ -14,31 +14,36 @@ record as ``synth.json``.
 Present layouts
 ---------------
 
-Setup WNS in ps at SS, on part_real16, from the release run
-(``runs/release_1_0.rst``), and on top_real24, as ``make`` builds them.
-top_real24 is top_real23 (``runs/top_real23.rst``) with 1,314 SLVT cells
-returned to LVT in the second ECO round, which left every figure below as
-it was. Its synthesis figure is now taken from ``synth.json``, before the
-scan flops are swapped in. Timed after the swap, as before, it read +115.9 ps.
+Setup WNS in ps at SS, on part_real17 and top_real24 as ``make`` builds
+them (``runs/part_real17.rst``, ``runs/top_real24.rst``). The top's synthesis
+figure comes from ``synth.json``, before the scan flops are swapped in.
 
 ==========  ======  ============  ===========
 Stage       Margin  ``ssu_part``  ``ssu_top``
 ==========  ======  ============  ===========
-Synthesis   70      +105.1        +129.9
-Placement   70      +71.4         +72.7
-Clock tree  35      +47.6         +42.2
-Routing     0       +31.4         +37.8
-Routed ECO  0       +15.6         +42.1
+Synthesis   70      +102.4        +126.9
+Placement   70      +62.1         +73.9
+Clock tree  35      +27.8         +32.5
+Routing     0       +8.3          -17.6
+Routed ECO  0       +8.3          +2.1
 ==========  ======  ============  ===========
 
-Both levels meet every margin, and every record carries the margin of its
+Four records miss their margin, and they are listed in ``signoff/pending``.
+The partition's placement and clock tree misses come from the input
+register's clock gate, whose enable comes straight from ``xb_in_valid``: the
+gate clocks 212 flip-flops through an 86 ps subtree, so the tree hangs it
+about 140 ps before the register mean that the port budget counts from. The
+top's clock tree miss is the crossbar's response path into the far-ready
+slots of partition 2, launched 80 ps after its capture clock. The top's
+routing record is timed on global routes, because its route stage ended at
+the router's iteration bound with 15 violations, which extraction refuses;
+the routed ECO then routes clean. Every record carries the margin of its
 stage. Until top_real24 the top's placement and clock tree stages wrote
-their records with a margin of 0 ps, and the top had no synthesis record, so
-those records showed a stage as met against 0 ps while the check judged it
-against 70 and 35 ps. The top's worst placement path runs from the
-crossbar's source registers through the switch's arbitration and the
-decoder's ``in_ready`` into the load enable of ``u_decoder.packet``, in one
-cycle across the spine.
+their records with a margin of 0 ps, and the top had no synthesis record.
+
+The release layouts (part_real16 and top_real23) met every margin:
++105.1, +71.4, +47.6, +31.4 and +15.6 ps at the partition, +115.9, +72.7,
++42.2, +37.8 and +42.1 ps at the top.
 
 How the top came to meet them
 -----------------------------
