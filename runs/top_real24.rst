@@ -69,14 +69,16 @@ SLVT return
 Checks
 ------
 
-A run of the sign-off command on the equivalence, crossing and timing
-groups (``--only timing,levels,equiv,crossings``, top_partial) gave::
+A run of the sign-off command on the equivalence, crossing, timing and
+levels checks (``--only timing,levels,equiv,crossings``, top_partial) gave::
 
     PASS  equiv        6 of 6 items passed, 48 s
     FAIL  crossings    9 of 10 items passed, 91 s
     FAIL  electrical   7 of 13 items passed, 598 s
             fail slew/func/SS: 1 pins over; worst load_slew23379/A 0.468 ns (at most 0.32)
     PASS  slack        45 of 45 items passed, 602 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ssu_part: build/signoff/ssu_part/report.json says PASS, but changed since: rtl/top/halo_crossbar.sv, rtl/top/packet_decoder.sv, rtl/top/packet_encoder.sv, rtl/top/sequencer_port.sv, rtl/top/ssu_top.sv
 
 Slack is +9.0 ps setup at SS and +13.0 ps hold at FF in the functional
 mode, +201.9 ps setup and +13.0 ps hold in shift mode. The crossings
@@ -84,7 +86,13 @@ failed in shift mode only: with ``scan_mode`` at 1 the reset bypass passes
 both pins on as data, so registers that now sample a synchronizer output
 read as first stages. The pins got a crossing entry of scheme ``other`` for
 mode ``shift``, and a second run of the check passed, 10 of 10. The one
-slew pin was not repaired; it is listed in ``signoff/pending``. No full
+slew pin was not repaired; it is listed in ``signoff/pending``. The levels
+check takes the partition's run only for the files it read, and the
+partition's bench is the top's testbench on the top's RTL, so signoff_part6
+(commit ``4f178d0``) does not serve the repaired top; the partition must be
+judged again at the present commit. A run of the lock, design, bench,
+coverage and mutant checks on the present RTL (top_function) passed the
+bench, 16 of 16 items, and coverage. No full
 sign-off run of this layout was made, so DRC, LVS, the drop, power, the
 bench on the netlist, mutants and the levels check are not judged here.
 
