@@ -6,7 +6,7 @@ Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built
 
 The present design repairs the engine's staple orientation (Omega is now formed from the hermitian conjugate of the staple sum, so a field whose plaquettes are all 1 comes back unchanged) and its staple-sum width (19 bits), the neighbour field of the answers to the fabric's halo requests, the window in which `seq_start` was taken while `seq_busy` still showed a run, and the reset synchronizer outputs that reached logic as data. The flow now counts the SLVT share over cells with transistors and returns the top's spare SLVT cells to LVT, times `scan_en` in the top's shift mode, judges each stage record against its margin, and proves the top's last netlist in CI. Both levels were laid out again from synthesis: the partition is part_real17 and the top top_real24 (`runs/part_real17.rst`, `runs/top_real24.rst`).
 
-The partition is **signed off**: signoff_part6 gives SIGNOFF PASS with 28 checks passed on part_real17 (`runs/signoff_part6.rst`). The top is **not signed off**: no full sign-off run of top_real24 was made. A run of its equivalence, crossing, timing and levels checks (top_partial, with the crossings again after the shift-mode entry) passes equivalence, crossings and slack in both modes at every corner, fails electrical on one pin (`load_slew23379/A`, 468 ps of slew against 320 ps), and fails levels, because the partition's passing run predates the top's RTL repairs and its bench reads the top's RTL. A run of the lock, design, bench, coverage and mutant checks on the present RTL passes the bench, 16 of 16 items. The top's own equivalence step in CI (`make top-equiv`) proves the RTL against the netlist with its clock gate copies folded, but the proof of the fold ends undecided with the 52 copies unpaired, so it fails. Release 1.0 (`runs/release_1_0.rst`, tag `v1.0`) and the later top layouts top_real22 and top_real23 (signoff_top8: SIGNOFF OPEN with only the drop open) predate these repairs; their records stay in `runs/`. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
+The partition is **signed off**: signoff_part6 gives SIGNOFF PASS with 28 checks passed on part_real17 at commit `4f178d0` (`runs/signoff_part6.rst`). The top is **not signed off**: no full sign-off run of top_real24 was made. A run of its equivalence, crossing, timing and levels checks (top_partial, with the crossings again after the shift-mode entry) passes equivalence, crossings and slack in both modes at every corner, fails electrical on one pin (`load_slew23379/A`, 468 ps of slew against 320 ps), and fails levels, because the partition's passing run predates the top's RTL repairs and its bench reads the top's RTL. A run of the lock, design, bench, coverage and mutant checks on the present RTL passes the bench, 16 of 16 items. The top's own equivalence step in CI (`make top-equiv`) proves the RTL against the netlist with its clock gate copies folded, but the proof of the fold ends undecided with the 52 copies unpaired, so it fails. Release 1.0 (`runs/release_1_0.rst`, tag `v1.0`) and the later top layouts top_real22 and top_real23 (signoff_top8: SIGNOFF OPEN with only the drop open) predate these repairs; their records stay in `runs/`. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
