@@ -91,8 +91,11 @@ check takes the partition's run only for the files it read, and the
 partition's bench is the top's testbench on the top's RTL, so signoff_part6
 (commit ``4f178d0``) does not serve the repaired top; the partition must be
 judged again at the present commit. A run of the lock, design, bench,
-coverage and mutant checks on the present RTL (top_function) passed the
-bench, 16 of 16 items, and coverage. No full
+coverage and mutant checks on the present RTL (top_function) passed all
+five: the bench 16 of 16 items, and mutants 29 of 30 in the whole draw and
+18 of 20 in the control draw. The survivors are 17 (the partition control's
+busy reset stuck at 0), 90 (a microprogram staging enable) and 98 (the pair
+queue's tail kept on a pop), the same kinds as before the repairs. No full
 sign-off run of this layout was made, so DRC, LVS, the drop, power, the
 bench on the netlist, mutants and the levels check are not judged here.
 

@@ -6,7 +6,7 @@ Avellino-SSU is the stout link-smearing unit of a lattice QCD accelerator, built
 
 The present design repairs the engine's staple orientation (Omega is now formed from the hermitian conjugate of the staple sum, so a field whose plaquettes are all 1 comes back unchanged) and its staple-sum width (19 bits), the neighbour field of the answers to the fabric's halo requests, the window in which `seq_start` was taken while `seq_busy` still showed a run, and the reset synchronizer outputs that reached logic as data. The flow now counts the SLVT share over cells with transistors and returns the top's spare SLVT cells to LVT, times `scan_en` in the top's shift mode, judges each stage record against its margin, and proves the top's last netlist in CI. Both levels were laid out again from synthesis: the partition is part_real17 and the top top_real24 (`runs/part_real17.rst`, `runs/top_real24.rst`).
 
-The partition is **signed off**: signoff_part6 gives SIGNOFF PASS with 28 checks passed on part_real17 at commit `4f178d0` (`runs/signoff_part6.rst`). The top is **not signed off**: no full sign-off run of top_real24 was made. A run of its equivalence, crossing, timing and levels checks (top_partial, with the crossings again after the shift-mode entry) passes equivalence, crossings and slack in both modes at every corner, fails electrical on one pin (`load_slew23379/A`, 468 ps of slew against 320 ps), and fails levels, because the partition's passing run predates the top's RTL repairs and its bench reads the top's RTL. A run of the lock, design, bench, coverage and mutant checks on the present RTL passes the bench, 16 of 16 items. The top's own equivalence step in CI (`make top-equiv`) proves the RTL against the netlist with its clock gate copies folded, but the proof of the fold ends undecided with the 52 copies unpaired, so it fails. Release 1.0 (`runs/release_1_0.rst`, tag `v1.0`) and the later top layouts top_real22 and top_real23 (signoff_top8: SIGNOFF OPEN with only the drop open) predate these repairs; their records stay in `runs/`. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
+The partition is **signed off**: signoff_part6 gives SIGNOFF PASS with 28 checks passed on part_real17 at commit `4f178d0` (`runs/signoff_part6.rst`). The top is **not signed off**: no full sign-off run of top_real24 was made. A run of its equivalence, crossing, timing and levels checks (top_partial, with the crossings again after the shift-mode entry) passes equivalence, crossings and slack in both modes at every corner, fails electrical on one pin (`load_slew23379/A`, 468 ps of slew against 320 ps), and fails levels, because the partition's passing run predates the top's RTL repairs and its bench reads the top's RTL. A run of the lock, design, bench, coverage and mutant checks on the present RTL (top_function) passes all five: the bench 16 of 16 items, mutants 29 of 30 and 18 of 20. The top's own equivalence step in CI (`make top-equiv`) proves the RTL against the netlist with its clock gate copies folded, but the proof of the fold ends undecided with the 52 copies unpaired, so it fails. Release 1.0 (`runs/release_1_0.rst`, tag `v1.0`) and the later top layouts top_real22 and top_real23 (signoff_top8: SIGNOFF OPEN with only the drop open) predate these repairs; their records stay in `runs/`. Paths that touch the SRAMs rest on the kit's typical-only SRAM views, and the SRAM power is the Liberty's and the limits' figure, so those timing, power and IR figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ The partition is **signed off**: signoff_part6 gives SIGNOFF PASS with 28 checks
 | Equivalence of the last netlist in CI | proved | partition proved; top: RTL against the folded netlist proved (2,612 points), the fold undecided (missed) | `make part-equiv`, `make top-equiv` on top_real24 |
 | CI from an empty build | at most 180 min | not run on the present commit; 102.2 min on commit `eb0ea87` | `runs/ci_empty.rst` |
 | Testbench | every run passes | 15 of 15 partition items in sign-off (commit `4f178d0`); 16 of 16 top items, 12 runs, in sign-off on the present RTL | signoff_part6; top_function |
-| Mutants | at least 85% of each draw | 27 of 30 and 20 of 20 partition; top not drawn on the present RTL | signoff_part6 |
+| Mutants | at least 85% of each draw | 27 of 30 and 20 of 20 partition; 29 of 30 and 18 of 20 top on the present RTL | signoff_part6; top_function |
 
 ## What is here
 
@@ -92,7 +92,7 @@ Open items, those of the sign-off command and the project's checks with their fi
 |---|---|---|
 | Top drop (`tool:` row) | the command's 3.75% loads each partition at one node; the drop check reads 1.395% VDD against 2.2% | the command's load model; the project's drop check stands in |
 | Layer RC path correlation | 31.7 ps partition, 69.8 ps top against 15 | one signal wire value per micron fits the short coupled nets and the long lone wires only on the mean; the top's worst path is the reset fan-out into the partition controls, where small buffers drive long wires |
-| Surviving mutants | partition 3 of 30 (15, 28, 30, signoff_part6); top 1 of 30 and 3 of 20 (19, 90, 98, 109, on the RTL before the repairs; not drawn on the present RTL) | no test catches them yet, and none is proved equivalent. Partition: 15, the port queue's count constant (the port waits one cycle more after a full queue drains, which the interface allows); 28, the request port's reset stuck at 1 (the top resets its crossbar on the same edge); 30, the reset bypass's test mode stuck at 0 (the internal reset starts one edge late in test mode, within the 16 ns reset). Top: 19, the partition control's busy reset; 90, a microprogram staging enable; 109, the CORDIC run flag, each argued to change no output (`runs/signoff_top2.rst`); 98, the pair queue's tail kept on a pop, a real miss that needs partition 1's response register to wait four cycles with a second response queued, which the bench's fabric side cannot steer. The same survivors came out of the test command's run on commit `eb0ea87` |
+| Surviving mutants | partition 3 of 30 (15, 28, 30, signoff_part6); top 1 of 30 and 2 of 20 on the present RTL (17, the partition control's busy reset stuck at 0; 90; 98), as 19, 90, 98 and 109 before the repairs | no test catches them yet, and none is proved equivalent. Partition: 15, the port queue's count constant (the port waits one cycle more after a full queue drains, which the interface allows); 28, the request port's reset stuck at 1 (the top resets its crossbar on the same edge); 30, the reset bypass's test mode stuck at 0 (the internal reset starts one edge late in test mode, within the 16 ns reset). Top: 19, the partition control's busy reset; 90, a microprogram staging enable; 109, the CORDIC run flag, each argued to change no output (`runs/signoff_top2.rst`); 98, the pair queue's tail kept on a pop, a real miss that needs partition 1's response register to wait four cycles with a second response queued, which the bench's fabric side cannot steer. The same survivors came out of the test command's run on commit `eb0ea87` |
 | Top not signed off | no full sign-off run of top_real24; electrical fails on `load_slew23379/A` (468 ps against 320 ps, one pin in every corner and mode); levels fails on the partition's run of commit `4f178d0` | the run takes about two and a half hours after the partition's, and the partition's must be made again at the present commit (about three hours); the slew pin needs a repair round on the routed top, which was not run |
 | Top equivalence in CI | `make top-equiv` on top_real24: the RTL against the netlist with its clock gate copies folded is proved (2,612 points), the folded netlist against the real one ends undecided with all 52 copies unpaired (`unmatched-registers`), so CI fails there | not traced: the same two steps proved top_real23's netlist, and a trial with free registers found no relation either |
 | Stage margins | partition placement +62.1 and clock tree +27.8 ps against 70 and 35; top clock tree +32.5 ps against 35 and routing -17.6 ps on global routes against 0 | the partition's input-register clock gate enabled straight from `xb_in_valid` hangs 140 ps before the register mean; the top's crossbar response path launches 80 ps after its capture clock; the top's route stage left 15 router violations, so it timed global routes (`runs/part_real17.rst`, `runs/top_real24.rst`) |
