@@ -36,12 +36,8 @@ The first route of this netlist did not converge. From its second
 iteration the router kept 780 M7 shorts among the scan pins at the south
 edge: ``scan_out[2]`` and ``scan_out[13]`` along the track of
 ``scan_in[54]``'s pin at x = 260.304 um, and ``scan_out[33]`` against
-``scan_in[54]``::
-
-    [INFO DRT-0199]   Number of violations = 799.
-    Short                0      2      0      0      0    779
-
-It ran 19 iterations of about two minutes each and was stopped. A second
+``scan_in[54]`` (799 violations, 779 of them M7 shorts, at the fifth
+iteration; the router's lines are in ``tools/log_excerpts.rst``). It ran 19 iterations of about two minutes each and was stopped. A second
 call from the wires of a first, one-iteration call began again at 1,599
 violations and pinned 779 by its fourth iteration. The route stage now
 ends after twelve iterations, where its closing pass left 15 violations
@@ -121,12 +117,8 @@ Equivalence (top-equiv)     RTL against the folded netlist proved (2,612
 The equivalence proof folds each of the 52 clock gate copies into its gate,
 proves the RTL against that copy, and then proves the copy against the real
 netlist with registers paired and copies of a gate allowed. On this netlist
-the second step left all 52 copies without a partner::
-
-    [eqcheck] diagnosis: registers without partner (clock gates): candidate u_crossbar.g_source[0].u_rsp.u_gate.u_icg_split1, ...
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): unmatched-registers
-
-Each copy's enable and scan enable reach it through buffers from its gate's
+the second step left all 52 copies without a partner and ended undecided
+(the checker's lines are in ``tools/log_excerpts.rst``). Each copy's enable and scan enable reach it through buffers from its gate's
 nets, as on top_real23, whose proof passed. A trial of the second step with
 free registers found no relation between the registers. The cause was not
 traced, and CI fails on this step until it is.
