@@ -36,7 +36,7 @@ The first route of this netlist did not converge. From its second
 iteration the router kept 780 M7 shorts among the scan pins at the south
 edge: ``scan_out[2]`` and ``scan_out[13]`` along the track of
 ``scan_in[54]``'s pin at x = 260.304 um, and ``scan_out[33]`` against
-``scan_in[54]`` (799 violations, 779 of them M7 shorts, at the fifth
+``scan_in[54]`` (802 violations, 780 of them M7 shorts, at the fifth
 iteration; the router's lines are in ``tools/log_excerpts.rst``). It ran 19 iterations of about two minutes each and was stopped. A second
 call from the wires of a first, one-iteration call began again at 1,599
 violations and pinned 779 by its fourth iteration. The route stage now
