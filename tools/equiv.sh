@@ -35,7 +35,7 @@ done
 mkdir -p "$work"
 work=$(realpath "$work")
 cd "$work"
-rm -rf ref net folded stages rtl.* gates.*
+rm -rf ref net folded tied stages rtl.* gates.* copies.*
 mkdir -p ref net
 
 # Read the libraries of the slow corner, macros last
@@ -69,9 +69,10 @@ cp -r "$stages" stages
 # Fold the clock gate copies
 # The search of the RTL proof finds no partner for a register behind a copy
 # of a clock gate made after synthesis. The RTL is proved against a netlist
-# with every copy folded into its gate, and that netlist against the real
-# one, register by register.
-python3 "$tools"/fold_clock_gates.py --netlist net/"$top".v --out folded/"$top".v
+# with every copy folded into its gate. That netlist is proved against one in
+# which each copy reads its gate's enable nets, with copies allowed, and that
+# one against the real netlist, register by register.
+python3 "$tools"/fold_clock_gates.py --netlist net/"$top".v --out folded/"$top".v --tied tied/"$top".v
 candidate=folded/$top.v
 if cmp -s net/"$top".v folded/"$top".v; then
   candidate=net/$top.v
@@ -105,11 +106,14 @@ echo "equiv: proving $netlist against the RTL in $work"
 status=0
 prove rtl rtl.json || status=$?
 
-# Prove the folded clock gates
+# Prove the folded clock gates and the copies' enables
 if [ "$candidate" != "net/$top.v" ]; then
   job equiv_gates_job.yaml > gates.yaml
-  echo "equiv: proving $netlist against its folded copy"
+  echo "equiv: proving the folded copy against the netlist with tied enables"
   prove gates gates.json || status=$?
+  job equiv_copies_job.yaml > copies.yaml
+  echo "equiv: proving the netlist with tied enables against $netlist"
+  prove copies copies.json || status=$?
 fi
 
 echo "equiv: exit $status"

@@ -15,7 +15,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tied", required=True, help="the netlist with each copy's enables on its gate's nets")
     parser.add_argument("--gate-pin", default="GCLK", help="output pin of the clock gate cells")
+    parser.add_argument("--enable-pins", default="ENA,SE", help="input pins that a copy takes from its gate")
     args = parser.parse_args()
     text = Path(args.netlist).read_text()
 
@@ -28,13 +30,37 @@ def main():
             gates[match.group(2).strip()] = (match, pins[args.gate_pin])
     copies = {name: gate for name, gate in gates.items() if COPY.match(name)}
 
+    # Tie each copy's enables to its gate's nets
+    # Timing repair buffers or restructures a copy's enable after the split.
+    # The search pairs a copy with its gate only where both read one net, so
+    # the tied netlist is proved against the real one register by register,
+    # and against the folded one with copies allowed.
+    enable_pins = args.enable_pins.split(",")
+    edits = []
+    for name, (match, _) in copies.items():
+        original = COPY.match(name).group(1)
+        if original not in gates:
+            sys.exit(f"equiv: {name} is a copy of {original}, which the netlist lacks")
+        gate_pins = dict(PIN.findall(gates[original][0].group(3)))
+        body = match.group(3)
+        for pin in enable_pins:
+            if pin not in gate_pins:
+                sys.exit(f"equiv: {original} has no pin {pin}")
+            body, count = re.subn(rf"\.{pin}\(([^()]*)\)", lambda _: f".{pin}({gate_pins[pin]})", body)
+            if count != 1:
+                sys.exit(f"equiv: {name} has {count} pins {pin}")
+        edits.append((match.start(3), match.end(3), body))
+    tied = text
+    for start, end, body in sorted(edits, reverse=True):
+        tied = tied[:start] + body + tied[end:]
+    Path(args.tied).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.tied).write_text(tied)
+
     # Hang every load of a copy on the gate it was copied from
     renamed = {}
     spans = []
     for name, (match, net) in copies.items():
         original = COPY.match(name).group(1)
-        if original not in gates:
-            sys.exit(f"equiv: {name} is a copy of {original}, which the netlist lacks")
         renamed[net] = gates[original][1]
         spans.append(match.span())
     for start, end in sorted(spans, reverse=True):
