@@ -1,9 +1,11 @@
 # Last steps of the top's second ECO round
 
-# Return SLVT cells with slack to LVT
+# Move port cells onto their wires' columns, then return SLVT cells with
+# slack to LVT
 # The round swaps on its own extraction, since the twins keep every wire, and
 # saves the layout again after the swap.
 if {$parasitics eq "extracted"} {
+  source $flow_dir/top/port_detours.tcl
   source $flow_dir/top/vt_return.tcl
   write_db $results/$stage.odb
   write_def $results/$stage.def
