@@ -8,7 +8,7 @@ ssu_part,excepted_endpoints,0
 ssu_part,exceptions,3
 ssu_part,hold_slack_ns,0.008655
 ssu_part,period_ns,0.689
-ssu_part,power_mw,91.2507
+ssu_part,power_mw,91.2508
 ssu_part,setup_slack_ns,0.01324
 ssu_part,synth_cells,77823
 ssu_part,timed_endpoints,131000
