@@ -144,7 +144,7 @@ A packet is 256 bits. The header is bits [255:192] and the payload bits [191:0].
      - Tag of the requester, a halo slot of a partition or a tag of the fabric.
    * - ``neighbour``
      - [231:227]
-     - Neighbour index 0 to 19.
+     - Neighbour index 0 to 19. Sent on PKT_HALO_REQ out. The unit never reads it on input, so its five inputs drive no logic.
    * - reserved
      - [226:192]
      - Sent as 0. The unit never reads them, so a packet with reserved bits set is handled as if they were 0, and the 35 inputs drive no logic.

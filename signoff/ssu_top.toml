@@ -48,6 +48,12 @@ what = "unread_input"
 names = ["fab_in_data[192]", "fab_in_data[193]", "fab_in_data[194]", "fab_in_data[195]", "fab_in_data[196]", "fab_in_data[197]", "fab_in_data[198]", "fab_in_data[199]", "fab_in_data[200]", "fab_in_data[201]", "fab_in_data[202]", "fab_in_data[203]", "fab_in_data[204]", "fab_in_data[205]", "fab_in_data[206]", "fab_in_data[207]", "fab_in_data[208]", "fab_in_data[209]", "fab_in_data[210]", "fab_in_data[211]", "fab_in_data[212]", "fab_in_data[213]", "fab_in_data[214]", "fab_in_data[215]", "fab_in_data[216]", "fab_in_data[217]", "fab_in_data[218]", "fab_in_data[219]", "fab_in_data[220]", "fab_in_data[221]", "fab_in_data[222]", "fab_in_data[223]", "fab_in_data[224]", "fab_in_data[225]", "fab_in_data[226]"]
 reason = "bits [226:192] of a packet header are reserved: the fabric sends them as 0 and the top ignores them on input (doc/interface.rst, packet format)"
 
+# The neighbour field on input
+[[allow]]
+what = "unread_input"
+names = ["fab_in_data[227]", "fab_in_data[228]", "fab_in_data[229]", "fab_in_data[230]", "fab_in_data[231]"]
+reason = "bits [231:227] of a packet header hold the neighbour index, which no packet kind reads on input: a fabric halo request is answered with neighbour 0 and a halo answer is matched by its slot (doc/interface.rst, fabric packets)"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
