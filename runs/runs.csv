@@ -80,3 +80,4 @@ top_real23,ssu_top,final,42.1,0.0,9.9,0,0,8781.6,47438
 part_real17,ssu_part,final,8.3,0.0,11.7,0,0,17163.8,95660
 part_trial18,ssu_part,route,-36.8,,2.5,,,,97055
 top_real24,ssu_top,final,2.1,0.0,13.1,0,0,8916.7,52550
+top_real25,ssu_top,final,2.1,0.0,13.1,0,0,8916.7,52550
