@@ -93,9 +93,9 @@ Open items, those of the sign-off command and the project's checks with their fi
 | Top drop (`tool:` row) | the command reads 3.72% VDD, loading each partition at one node; the drop check reads the top's share at 1.354% VDD against 2.2% | the command's load model; the project's drop check stands in |
 | Layer RC correlation | total capacitance -6.00% on the top against 5%; worst paths 25.6 ps partition, 86.3 ps top against 15 | one signal wire value per micron fits the short coupled nets and the long lone wires only on the mean; on the top the estimate's arrivals come up to 67 ps early on paths that cross the spine into the crossbar's far-ready slots and the owner tables |
 | Surviving mutants | partition 3 of 30 (15, 28, 30, signoff_part7); top 1 of 30 and 2 of 20 (signoff_top9) (17, the partition control's busy reset stuck at 0; 90; 98), as 19, 90, 98 and 109 before the repairs | no test catches them yet, and none is proved equivalent. Partition: 15, the port queue's count constant (the port waits one cycle more after a full queue drains, which the interface allows); 28, the request port's reset stuck at 1 (the top resets its crossbar on the same edge); 30, the reset bypass's test mode stuck at 0 (the internal reset starts one edge late in test mode, within the 16 ns reset). Top: 19, the partition control's busy reset; 90, a microprogram staging enable; 109, the CORDIC run flag, each argued to change no output (`runs/signoff_top2.rst`); 98, the pair queue's tail kept on a pop, a real miss that needs partition 1's response register to wait four cycles with a second response queued, which the bench's fabric side cannot steer. The same survivors came out of the test command's run on commit `eb0ea87` |
-| Top not signed off | signoff_top9 on top_real25: DRC fails on six V0.M1.AUX.3 markers inside partition copies, on four cells of part_real17 at partition (73.16, 177.80), (77.52, 177.80), (188.11, 179.15) and (190.67, 180.50) um; levels fails on a pending row read before its removal | the router's V0 patch 3 nm off an M1 pin, in windows that the partition's own runs did not draw; the partition needs its second ECO round again with these cells moved by a site, its sign-off run and then the top's (`runs/signoff_top9.rst`) |
+| Top not signed off | signoff_top9 on top_real25: DRC fails on six V0.M1.AUX.3 markers inside partition copies, on four cells of part_real17 at partition (73.16, 177.80), (77.52, 177.80), (188.11, 179.15) and (190.67, 180.50) um; levels fails on a pending row read before its removal | the router's V0 patch 3 nm off an M1 pin, in windows that the partition's own runs did not draw. Moving the four cells by a site (part_real18) changed the partition's timing views, and the top laid out again on them (top_real26) pinned 401 to 450 M7 shorts in the south pin field in its first ECO round, so the move was taken back (`runs/signoff_top9.rst`, `runs/part_real18.rst`, `runs/top_real26.rst`) |
 | Stage margins | partition placement +62.1 and clock tree +27.8 ps against 70 and 35; top clock tree +32.5 ps against 35 and routing -17.6 ps on global routes against 0 | the partition's input-register clock gate enabled straight from `xb_in_valid` hangs 140 ps before the register mean; the top's crossbar response path launches 80 ps after its capture clock; the top's route stage left 15 router violations, so it timed global routes (`runs/part_real17.rst`, `runs/top_real24.rst`) |
-| Top routing | the route stage ends at its twelve-iteration bound with 15 violations (two M7 shorts), which the first routed ECO round clears | from its second iteration the router pinned 780 M7 shorts among the south edge's scan pins on this netlist; the cause was not traced (`runs/top_real24.rst`) |
+| Top routing | top_real24's route stage ends at its twelve-iteration bound with 15 violations (two M7 shorts), which the first routed ECO round clears; top_real26's route closed, but its first ECO round pinned 401 to 450 M7 shorts | the input and output pins stand on every second M7 track along the south edge over u_part1 and the input wires keep three times the spacing on M7, which leaves the pin field without spare tracks (`runs/top_real24.rst`, `runs/top_real26.rst`) |
 | Crosstalk on the reset ports | the routed ECO's repair warns of up to 0.75 of the supply on `core_rst_n` | no limit judges crosstalk and the flow repairs none; the two reset port wires run about 210 um over u_part1 before their port buffers (`runs/top_real23.rst`) |
 
 No locked limit was found to misstate the requirements, so `signoff/pending` holds no such row.
