@@ -111,7 +111,7 @@ Floorplan
 
 At the partition the 11 SRAMs stand in five columns with their pin edges vertical. The outline is derived from the synthesized cell area grown by ``part_cell_growth`` (1.25) at ``part_utilization`` (62%), with the height chosen so that three partitions, two channels and the spine across and two partitions up come closest to the die aspect ``part_die_aspect`` (1.5). The rows stop ``part_pin_halo`` (2 um) short of an SRAM's sides, which leaves an escape region for its M4 pins. The logic splits into a west, a middle and an east region, sized by their share of the registers. Taps stand every 25 um (``tap_distance``), and every pin lies on the north edge on M5, at a pitch of 0.144 um, with ``core_clk`` at the middle.
 
-At the top the die follows from the partition's abstract, with channels of ``top_channel`` (10.8 um), a spine of ``top_spine`` (60.48 um) and edges of ``top_edge`` (2.16 um). The south row keeps orientation N and the north row is mirrored (FS), so that every partition's pins face the spine. Rows are cut in the spine only, and the pins lie on the south edge on M7, with ``core_clk`` at ``top_clock_corner`` (6 um) from the southwest corner.
+At the top the die follows from the partition's abstract, with channels of ``top_channel`` (10.8 um), a spine of ``top_spine`` (60.48 um) and edges of ``top_edge`` (2.16 um). The south row keeps orientation N and the north row is mirrored (FS), so that every partition's pins face the spine. Rows are cut in the spine only, and the pins lie on the south edge on M7, with ``core_clk`` at ``top_clock_corner`` (6 um) from the southwest corner. The other pins stand below ``u_part1``, west to east the scan, sequencer and reset pins, the fabric input, ``fabric_clk`` and the fabric output (``flow/top/pins.tcl``). Each pin's wire climbs straight to the spine on M7, so no pin stands where that wire, with the inputs' spacing, would meet an M7 pad of the supply stacks over the partition: those pads stand in a column every 4.375 um and leave about 171 of the 212 um free. The free span is shared out by weight, ``top_input_pin_share`` (3) for an input, whose wire keeps three times the spacing, and 1 for an output, so that the global router finds the M7 tracks over the partition about equally used across the field. With equal shares and pins under the pad columns (top_real25), the 258 fabric inputs held 84 um that their spaced wires overfilled, and about a hundred of them ran up to 45 um along the south edge into the output field before climbing.
 
 Power grid
 ----------

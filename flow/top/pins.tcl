@@ -33,48 +33,163 @@ foreach bterm [$block getBTerms] {
 }
 
 # Place the clocks
-# core_clk enters at the southwest corner, fabric_clk between the two halves
-# of the fabric port.
+# core_clk enters at the southwest corner. fabric_clk stands between the two
+# halves of the fabric port, below.
 proc on_track {x pitch offset} {
   return [expr {round(($x - $offset) / $pitch) * $pitch + $offset}]
 }
 set core_clock_x [on_track $top_clock_corner $track_pitch $track_offset]
 place_pin -pin_name core_clk -layer $top_pin_layer -location [list $core_clock_x 0] \
   -pin_size {0.032 0.512} -force_to_die_boundary
-set west_count 0
-foreach group $west_groups {
-  if {[dict exists $groups $group]} {
-    incr west_count [llength [dict get $groups $group]]
+
+# Find the M7 columns of the supply stacks over u_part1
+# The stacks that join the M9 straps to the partition's M6 straps stand in
+# columns with an M7 pad at every strap, so a wire from a pin below such a
+# column cannot climb straight to the spine. A pin stands only where its
+# wire, with the inputs' spacing, clears every pad.
+set spine_low_dbu [$box yMax]
+set clearance [expr {$top_input_m7_spacing + $track_pitch / 4.0}]
+set blocked {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set rects {}
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] via_x via_y
+        foreach shape [$via getBoxes] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq $top_pin_layer} {
+            lappend rects [list [expr {[$shape xMin] + $via_x}] [expr {[$shape yMin] + $via_y}] \
+              [expr {[$shape xMax] + $via_x}] [expr {[$shape yMax] + $via_y}]]
+          }
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq $top_pin_layer} {
+        lappend rects [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$y0 < $spine_low_dbu} {
+          lappend blocked [list [expr {double($x0) / $dbu - $clearance}] [expr {double($x1) / $dbu + $clearance}]]
+        }
+      }
+    }
   }
 }
-set fabric_in_count [llength [dict get $groups fab_in_]]
-set total 0
-dict for {group names} $groups {
-  incr total [llength $names]
-}
-set step [expr {($port_high - $port_low) / double($total + 4)}]
-set fabric_clock_x [on_track [expr {$port_low + ($west_count + $fabric_in_count + 2) * $step}] \
-  $track_pitch $track_offset]
-place_pin -pin_name fabric_clk -layer $top_pin_layer -location [list $fabric_clock_x 0] \
-  -pin_size {0.032 0.512} -force_to_die_boundary
-puts [format "pins: core_clk at %.3f, fabric_clk at %.3f" $core_clock_x $fabric_clock_x]
-
-# Share the span among the groups
+set free {}
 set x $port_low
-foreach group [concat $west_groups $east_groups] {
+foreach span [lsort -real -index 0 $blocked] {
+  lassign $span low high
+  if {$low > $x} {
+    lappend free [list $x [expr {min($low, $port_high)}]]
+  }
+  set x [expr {max($x, $high)}]
+  if {$x >= $port_high} {
+    break
+  }
+}
+if {$x < $port_high} {
+  lappend free [list $x $port_high]
+}
+set free_length 0.0
+foreach span $free {
+  set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
+}
+puts [format "pins: %d supply pad spans over u_part1, %.3f of %.3f um free in %d spans" \
+  [llength $blocked] $free_length [expr {$port_high - $port_low}] [llength $free]]
+
+# Order the pins and weigh them
+# West to east the groups follow their logic, and fabric_clk stands between
+# the fabric input and output. An input's wire keeps three times the spacing
+# on M7 and takes about three tracks in the global router's count, an
+# output's one, so each input gets three shares of the free span and each
+# output one. With equal shares (top_real25) the 258 fabric inputs held 84 um
+# that their wires overfilled, and about a hundred of them ran along the
+# south edge into the output field before climbing.
+set pins {}
+foreach group [concat $west_groups fab_in_ fabric_clk fab_out_] {
+  if {$group eq "fabric_clk"} {
+    lappend pins [list fabric_clk $top_clock_pin_share]
+    continue
+  }
   if {![dict exists $groups $group]} {
     continue
   }
-  set names [lsort -dictionary [dict get $groups $group]]
-  set end [expr {$x + [llength $names] * $step}]
-  if {$group eq "fab_out_"} {
-    set x [expr {$fabric_clock_x + 2 * $step}]
-    set end $port_high
+  foreach name [lsort -dictionary [dict get $groups $group]] {
+    set share 1.0
+    if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+      set share $top_input_pin_share
+    }
+    lappend pins [list $name $share]
   }
-  set region [format "bottom:%.3f-%.3f" $x $end]
-  set_io_pin_constraint -region $region -pin_names $names -group -order
-  puts [format "pins: %-12s %4d pins at %s" $group [llength $names] $region]
-  set x $end
+}
+set shares 0.0
+foreach pin $pins {
+  set shares [expr {$shares + [lindex $pin 1]}]
 }
 
-place_pins -hor_layers $top_pin_side_layer -ver_layers $top_pin_layer -min_distance 0.128
+# Map a length along the free spans to x
+proc free_x {free along} {
+  foreach span $free {
+    lassign $span low high
+    if {$along <= $high - $low} {
+      return [expr {$low + $along}]
+    }
+    set along [expr {$along - ($high - $low)}]
+  }
+  return [lindex $free end 1]
+}
+
+# Snap x to the first track at or after it that lies in a free span
+proc free_track {free x pitch offset} {
+  set track [expr {ceil(($x - $offset) / $pitch - 1e-6) * $pitch + $offset}]
+  foreach span $free {
+    lassign $span low high
+    if {$track > $high + 1e-6} {
+      continue
+    }
+    if {$track < $low - 1e-6} {
+      set track [expr {ceil(($low - $offset) / $pitch - 1e-6) * $pitch + $offset}]
+    }
+    if {$track <= $high + 1e-6} {
+      return $track
+    }
+  }
+  return {}
+}
+
+# Place each pin at the middle of its share, on a free track
+set used 0.0
+set last -1e9
+set group_first {}
+foreach pin $pins {
+  lassign $pin name share
+  set target [free_x $free [expr {($used + $share / 2.0) * $free_length / $shares}]]
+  set used [expr {$used + $share}]
+  set x [free_track $free [expr {max($target, $last + $top_pin_distance)}] $track_pitch $track_offset]
+  if {$x eq ""} {
+    error "pins: no free track left for $name"
+  }
+  if {$name eq "fabric_clk"} {
+    place_pin -pin_name $name -layer $top_pin_layer -location [list $x 0] \
+      -pin_size {0.032 0.512} -force_to_die_boundary
+  } else {
+    place_pin -pin_name $name -layer $top_pin_layer -location [list $x 0] \
+      -pin_size $top_pin_size -force_to_die_boundary
+  }
+  set last $x
+  set group [lindex [split $name {[}] 0]
+  if {![dict exists $group_first $group]} {
+    dict set group_first $group $x
+  }
+  dict set group_last $group $x
+}
+dict for {group first} $group_first {
+  puts [format "pins: %-16s %.3f to %.3f um" $group $first [dict get $group_last $group]]
+}

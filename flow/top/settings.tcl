@@ -14,6 +14,12 @@ set top_row_pair 0.54
 set top_pin_layer M7
 set top_pin_side_layer M6
 set top_clock_corner 6.0
+set top_pin_size {0.032 0.070}
+set top_pin_distance 0.128
+# Shares of the free span along the south edge: an input's wire keeps three
+# times the spacing on M7, and fabric_clk keeps room on both sides.
+set top_input_pin_share 3.0
+set top_clock_pin_share 8.0
 
 # Power grid
 set top_strap_pitch 8.75
