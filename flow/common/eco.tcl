@@ -87,15 +87,25 @@ proc changed_nets {block before} {
 }
 
 # Boxes of the router's violations, in microns
+# The router writes an open's box with spaces inside the brackets. Every
+# violation must give a box, so that none is read as routed.
 proc violation_boxes {path} {
   set boxes {}
+  set count 0
   set handle [open $path]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line all x1 y1 x2 y2]} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr count
+    }
+    set number {\s*([-0-9.]+)\s*}
+    if {[regexp "bbox = \\(${number},${number}\\) - \\(${number},${number}\\)" $line all x1 y1 x2 y2]} {
       lappend boxes [list $x1 $y1 $x2 $y2]
     }
   }
   close $handle
+  if {[llength $boxes] != $count} {
+    error "eco: $path holds $count violations but [llength $boxes] boxes were read"
+  }
   return $boxes
 }
 
