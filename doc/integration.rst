@@ -38,9 +38,9 @@ The unit routes M1 to M7 and uses M8 and M9 for power only. The abstract blocks 
 Pin map
 -------
 
-Every signal pin lies on the south edge on M7, at a pitch of 0.128 um, with a pin shape 0.032 um wide. The data, sequencer and scan pins stand over ``u_part1``, and M7 carries them north over the partition into the spine. The table gives the x range of each group in top_real19.
+Every signal pin lies on the south edge on M7, with a pin shape 0.032 um wide and at least 0.128 um between pins. The data, sequencer and scan pins stand below ``u_part1``, and M7 carries them north over the partition into the spine. No pin stands below the M7 pads of the supply stacks over the partition, and an input pin takes about three times the pitch of an output pin, so the fabric inputs stand about 0.49 um apart and the fabric outputs about 0.17 um apart. The table gives the x range of each group in top_real28.
 
-.. list-table:: South-edge pins (top_real19)
+.. list-table:: South-edge pins (top_real28)
    :header-rows: 1
 
    * - Pins
@@ -51,34 +51,37 @@ Every signal pin lies on the south edge on M7, at a pitch of 0.128 um, with a pi
      - 6.032
    * - ``scan_en``
      - 1
-     - 252.752
+     - 230.736
    * - ``scan_in[55:0]``
      - 56
-     - 252.880 to 259.920
+     - 231.184 to 258.128
    * - ``scan_mode``
      - 1
-     - 260.048
+     - 258.512
    * - ``scan_out[55:0]``
      - 56
-     - 260.176 to 267.216
-   * - ``seq_busy``, ``seq_error``, ``seq_start``
-     - 3
-     - 267.344 to 267.600
+     - 258.768 to 267.728
+   * - ``seq_busy``, ``seq_error``
+     - 2
+     - 267.856, 267.984
+   * - ``seq_start``
+     - 1
+     - 269.136
    * - ``seq_status[7:0]``, ``seq_sweep_done``
      - 9
-     - 267.728 to 268.752
+     - 269.392 to 270.416
    * - ``core_rst_n``, ``fabric_rst_n``
      - 2
-     - 271.184, 271.568
+     - 270.736, 271.120
    * - ``fab_in_data[255:0]``, ``fab_in_ready``, ``fab_in_valid``
      - 258
-     - 320.848 to 353.744
+     - 271.504 to 397.968
    * - ``fabric_clk``
      - 1
-     - 356.496
+     - 398.672
    * - ``fab_out_data[255:0]``, ``fab_out_ready``, ``fab_out_valid``
      - 258
-     - 394.704 to 427.600
+     - 399.248 to 442.064
 
 Supplies and bumps
 ------------------
