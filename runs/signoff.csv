@@ -9,10 +9,10 @@ ssu_part,exceptions,3
 ssu_part,hold_slack_ns,0.008655
 ssu_part,period_ns,0.689
 ssu_part,power_mw,91.2508
-ssu_part,setup_slack_ns,0.01324
+ssu_part,setup_slack_ns,0.013279
 ssu_part,synth_cells,77823
 ssu_part,timed_endpoints,131000
-ssu_part,wire_length_um,1.00342e+06
+ssu_part,wire_length_um,1.00343e+06
 ssu_top,bench_cycles_per_link,216.2
 ssu_top,bench_multipliers,2
 ssu_top,cell_area_um2,8825
