@@ -37,3 +37,10 @@ top_real26 did not close its first routed ECO round and was stopped, so
 the move list was taken back: make builds part_real17 again, and the six
 markers stay open. part_real18's sign-off run was started and stopped with
 the top's run, before its DRC; it decides nothing.
+
+Later
+-----
+
+The moves came back (commit ``387d026``) once the top's pins were placed
+clear of the supply stacks (``runs/top_real28.rst``): part_real18 is the
+present partition, and signoff_part8 judged it (``runs/signoff_part8.rst``).
