@@ -98,7 +98,7 @@ $(TOP)/route.odb: $(TOP)/stamps/route.sum $(TOP)/cts.odb
 
 # Routed ECO: repair on the extraction, route again what changed
 $(TOP)/stamps/eco.sum: flow/common/eco.tcl flow/common/eco_slew.tcl flow/top/eco_moves.tcl flow/top/eco_slew.tcl \
-  flow/top/port_buffers.tcl $(wildcard flow/top/eco_last.tcl flow/top/vt_return.tcl flow/top/port_detours.tcl flow/top/slew_limit.tcl) $(TOP_TCL) FORCE
+  flow/top/port_buffers.tcl $(wildcard flow/top/eco_last.tcl flow/top/vt_return.tcl flow/top/eco_swaps.tcl flow/top/port_detours.tcl flow/top/slew_limit.tcl) $(TOP_TCL) FORCE
 	$(stamp)
 
 $(TOP)/eco.odb: $(TOP)/stamps/eco.sum $(TOP)/route.odb
