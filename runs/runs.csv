@@ -85,3 +85,4 @@ part_real18,ssu_part,final,8.4,0.0,11.7,0,0,17163.9,95662
 top_real26,ssu_top,route,21.9,0.0,1.3,0,0,8465.3,46074
 top_real27,ssu_top,final,9.5,0.0,13.9,0,0,8640.6,50740
 top_real28,ssu_top,final,9.4,0.0,13.9,0,0,8640.6,50740
+top_real29,ssu_top,final,9.4,0.0,13.9,0,0,8640.6,50740
