@@ -39,10 +39,10 @@ Verdict                    FAIL               FAIL               OPEN
 
 Every check passes but the drop, whose two items stay on the pending list's
 ``tool:`` row: the command loads each partition's 91.25 mW at one node at
-its centre. The project's drop check on top_real28 with signoff_top10's and
+its centre. The project's drop check (``scripts/checks/ir_spread.py``, the
+command of ``make check-ir-top``) on top_real29 with this run's and
 signoff_part8's power reads the top's share at 1.354% VDD and 1.198% VSS
-against 2.2%, and the whole unit at 1.836% and 1.501% against 3%
-(``make check-ir-top``; the top's cells draw the same power in
-signoff_top11). The surviving mutants are those of the earlier runs: 17
+against 2.2%, and the whole unit at 1.836% and 1.501% against 3%, as on
+top_real28 with signoff_top10's power. The surviving mutants are those of the earlier runs: 17
 (the partition control's busy reset stuck at 0), 90 (a microprogram staging
 enable) and 98 (the pair queue's tail kept on a pop).
