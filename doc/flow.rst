@@ -150,7 +150,7 @@ The second round of each level also repairs slews on the extraction (``flow/comm
 
 After its extraction, the second round of the top moves the one load of each input port still over 90% of the slew limit to the M7 column that carries most of the port net's global route, gives the net the inputs' spaced rule back, routes the touched nets again and extracts anew (``flow/top/port_detours.tcl``). An input pin's wire runs about 196 um on M7 over u_part1, and where the tracks above the pin are taken it climbs another column and comes back along the channel on the lower layers; on top_real24 that gave one pin 468 ps of slew at sign-off. The round then returns SLVT cells (``flow/top/eco_last.tcl``) to their LVT twins, which have the same footprint and pins (``flow/top/vt_return.tcl``). It works on the round's own extraction, because no wire changes, and takes the cells from the most setup slack down until SLVT makes up ``top_slvt_goal`` (30%) of the cells with transistors. A swap stands only if every path through the cell keeps the ECO's 5 ps setup margin at the slow corner and every pin that the cell drives stays 10% under its slew limit. Clock cells and cells on constant nets keep their flavour. The round then saves its layout again and times it as it stands. At the top, setup repair on the global routes raises SLVT from about 20% of the cells after the clock tree to about 34%, and the ECO rounds leave 33%.
 
-The second round of each level finally moves, by a site, the cells listed in ``flow/part/eco_moves.tcl`` or ``flow/top/eco_moves.tcl``: cells whose M1 pin the router reaches with a via 3 nm off the pin, which the sign-off deck marks as V0.M1.AUX.3. The lists name instances of the present netlists and must be found again after any change upstream of the round. Sign-off's deck runs on a fifth of the die's windows, so the present lists come from the flow deck's V0.M1.AUX.3 rule run alone over each level's whole GDS (``runs/top_real28.rst``). A moved cell's nets route again in the round's rounds of detailed routing; the router's opens count among the violations that the next round takes up.
+The second round of each level finally moves, by a site, the cells listed in ``flow/part/eco_moves.tcl`` or ``flow/top/eco_moves.tcl``: cells whose M1 pin the router reaches with a via 3 nm off the pin, which the sign-off deck marks as V0.M1.AUX.3. The lists name instances of the present netlists and must be found again after any change upstream of the round. Sign-off's deck runs on a fifth of the die's windows, so the present lists come from the flow deck's V0.M1.AUX.3 rule run alone over each level's whole GDS (``runs/top_real28.rst``). A moved cell's nets route again in the round's rounds of detailed routing; the router's opens count among the violations that the next round takes up. At the top the round ends by swapping the cells listed in ``flow/top/eco_swaps.tcl`` to their SLVT twins, which keep footprint and pins, so that no wire changes: the four LVT buffers of the one path that sign-off timed 0.3 ps short on top_real28, where the round's own extraction read +10.2 ps (``runs/signoff_top10.rst``). That list too must be found again after any change upstream of the round.
 
 Equivalence
 -----------
