@@ -103,4 +103,4 @@ No locked limit was found to misstate the requirements, so `signoff/pending` hol
 
 Tag `v1.0` marks this release. It contains the RTL of both levels, the constraints, the staged flow with its technology set-up and fitted layer RC, the project's checks, the sign-off configurations and the records in `runs/`, from which `make` rebuilds both levels' layouts exactly (`runs/release_1_0.rst`, `runs/ci_empty.rst`). `make handoff` builds the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC and a manifest) and reads each back; on the top the port comparison of its Liberty differs on `core_rst_n` and `fabric_rst_n`, whose bound without clock latency a Liberty arc cannot hold, and `doc/integration.rst` tells you to time those pins on the netlist.
 
-The RTL and both layouts have changed since the tag: `make` rebuilds part_real18 and top_real29 from the present commit. The release bars (`signoff run ... --release`) were not run, because the top gives SIGNOFF OPEN, not PASS. `flow/top/eco_moves_top_real23.tcl` keeps the cell moves that top_real23 needed against three V0.M1.AUX.3 markers; the build no longer reads it, and it ran at commit `1681604`. `flow/part/eco_moves.tcl` and `flow/top/eco_moves.tcl` name the cells of part_real18 and top_real29 under the deck's V0.M1.AUX.3 rule, and `flow/top/eco_swaps.tcl` the four buffers of signoff_top10's setup miss; each list must be found again after any change upstream of the second ECO round.
+The RTL and both layouts have changed since the tag: `make` rebuilds part_real18 and top_real29 from the present commit. The release bars (`signoff run ... --release`) were not run, because the top gives SIGNOFF OPEN, not PASS. `flow/top/eco_moves_top_real23.tcl` keeps the cell moves that top_real23 needed against three V0.M1.AUX.3 markers; the build no longer reads it, and it ran at commit `1681604`. `flow/part/eco_moves_part_real15.tcl` keeps the partition's two moves of part_real15 in the same way; it ran up to commit `4f25a7e`. `flow/part/eco_moves.tcl` and `flow/top/eco_moves.tcl` name the cells of part_real18 and top_real29 under the deck's V0.M1.AUX.3 rule, and `flow/top/eco_swaps.tcl` the four buffers of signoff_top10's setup miss; each list must be found again after any change upstream of the second ECO round.
