@@ -52,3 +52,26 @@ every wire, via, pin and cell of the database. With the default draw the
 top has three clean draws of 612 windows, at most 1,836 of the 3,060
 windows since the draws may overlap; the windows that no draw took are
 unchecked.
+
+part_real18 and top_real29
+--------------------------
+
+On 2026-12-26, after signoff_part8 and signoff_top11 had judged the default
+draws, ``signoff run signoff/ssu_part.toml --only drc --seed N -j 6`` (N = 3
+and 4) and ``signoff run signoff/ssu_top.toml --only drc --seed 3 -j 7`` ran
+on the same layouts, each with a folder of its own::
+
+    ssu_part --seed 3
+    PASS  drc          3 of 3 items passed, 638 s
+    ssu_part --seed 4
+    PASS  drc          3 of 3 items passed, 613 s
+    ssu_top --seed 3
+    PASS  drc          3 of 3 items passed, 3026 s
+            note: the deck ran on 612 of the die's 3060 windows; --seed draws others
+
+Each verdict is SIGNOFF PARTIAL, as for any ``--only`` run. The partition
+has three clean draws of 88 of its 440 windows on part_real18 and the top
+two of 612 of 3,060 on top_real29; the draws may overlap. Besides, the flow
+deck's V0.M1.AUX.3 rule alone, the only rule that any sign-off draw has
+marked on these layouts' forebears, marks nothing over either level's whole
+GDS (``runs/top_real28.rst``).
