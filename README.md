@@ -38,7 +38,7 @@ The partition is **signed off**: signoff_part8 gives SIGNOFF PASS with 28 checks
 | Scan shift of the unit | every chain | 56 chains, 163,834 scan flops, PASS (42.8 min) | scan check on top_real27's netlist (top_real29's but four buffer masters) and part_real18 |
 | Reset synchronizer outputs as data | none | none: PASS, and the self-test's faulty port fails | reset-as-data check on the RTL |
 | Router DRC | none | 0 at both levels at every routed stage | part_real18, top_real29 |
-| Sign-off DRC | no marker | none in the partition's 88 of 440 windows and the top's 612 of 3060; the deck's V0.M1.AUX.3 rule alone over each level's whole GDS marks nothing | signoff_part8, signoff_top11, `runs/top_real28.rst` |
+| Sign-off DRC | no marker | none in the partition's 88 of 440 windows and the top's 612 of 3060, nor in two more partition draws and one more top draw (`runs/drc_seeds.rst`); the deck's V0.M1.AUX.3 rule alone over each level's whole GDS marks nothing | signoff_part8, signoff_top11, `runs/top_real28.rst` |
 | Equivalence of the last netlist in CI | proved | partition proved; top proved in three steps (2,612, 52,660 and 52,810 points) | `make part-equiv`, `make top-equiv` on top_real29 |
 | CI from an empty build | at most 180 min | not run on the present commit; 102.2 min on commit `eb0ea87` | `runs/ci_empty.rst` |
 | Testbench | every run passes | 15 of 15 partition items, 16 of 16 top items, in sign-off on the present RTL | signoff_part8, signoff_top11 |
